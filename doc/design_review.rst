@@ -1,0 +1,58 @@
+=============
+Design review
+=============
+
+The plan of the stub router was reviewed against its requirements before design work started, by working
+concrete cases through it and recomputing its budgets. A second reading of the plan later added five cases on the
+frame protocol (P1 to P5). Every finding below was fixed in the plan or the specification before the RTL was
+written. The last column names the testbench run (``+test=NAME``) or the implementation run that covers it.
+
+========= ============================================================== ======== ============================================================== ==================================
+finding   failing case                                                   severity fix                                                            covered by
+========= ============================================================== ======== ============================================================== ==================================
+R1        In-order A/B output queues block at the head. Two A heads meet serious  One output buffer per pipeline stores each stub once, with an   ``sector_order`` reaches a link
+          on one port a third of the time at two pipelines, and links             index FIFO per sector. The two crossbar outputs of a pipeline  rate of 0.2 with no drops
+          that send a crossing in azimuth order keep every head on one            present heads of different sectors.
+          sector, slowing them to about 0.125 stubs per cycle.
+R2        The window has no start after reset. A window at frame 0       serious  Each link drops items up to its first marker and reports it.   ``reset`` (skewed links, then
+          holds links that were a frame apart, and one taken from the             The window opens one past the highest reported frame, and      traffic checked), the message
+          first item misses a marker sent before the reset.                       items below the window are dropped and counted.                model
+R3        A silent link, a skipped marker, or a link enabled after its   serious  Substitute markers for disabled links and for a programmable   ``silent_link``, ``disable``,
+          marker leaves a frame that never completes. Every link, rx0             frame timeout, each counted. Timeouts set ``err``.             the message model
+          too, is then held, so the packet that would disable the link
+          cannot enter.
+R4        Stubs of a disabled link still queued when the frame is        serious  Completion changes only through the substitute marker, which   ``disable``
+          declared complete are written into the next frame of the slot           is placed behind the link's last admitted item.
+          or lost uncounted.
+R5        A registered ``txN_ready`` either loses a word when ready      serious  The ``txN_ready`` pin holds the output register and one spare  ``backpressure``
+          falls or sends every other cycle, which makes a readout longer          entry. Every other register uses the registered copy.
+          than the next frame's arrival and throttles the links to 0.155.
+R6        A 15 um spine cannot hold eight queues (about 2,580 um2        serious  Shared storage reduces the buffers. The spine is about 30 um   placement and global route of the
+          against 2,475 um2), and the head buses need every M5 and M7             wide, and the buses may run over the odd buffer column.        full block (run records)
+          track in that width.
+M1        7,000 + 3,130 um2 on a 110 x 165 um core is 55.8% utilization. minor    The outline is derived from the synthesized area.              the floorplan check in CI
+M2        ``rxN_ready`` and ``txN_valid`` stay high for one cycle after  minor    Both are cleared from the reset pin register, a cycle ahead of ``reset``, ``reset_min``
+          ``rst_n`` is sampled low.                                               the units. The specification gives the exact cycles.
+M3        Overlapping boundaries can put a stub into three sectors.      minor    Such boundary sets are refused and set ``err``. A stub in no   ``config``
+                                                                                  sector is dropped and counted.
+M4        Only three ports were said to be written at a time, but both   minor    Statement removed.                                             ``workload``
+          slots are written around a frame boundary.
+M5        The latency table omitted the table macro's own clock edge.    minor    The macro's input register is the edge-3 register.             ``latency``
+M6        The rx buses were routed across the port column on M5 and M7,  minor    They cross on M6 over the buffers and on M2 to M6 between.     global route of the full block
+          which are vertical.
+P1        A board holding tx0_ready low for longer than the timeout      serious  A link's timer runs only while its frame is the oldest open    ``backpressure``
+          during a readout lets every link time out on the next frame             frame, and pauses while an item of the link is held.
+          while its items wait at the window. Link 0 can also time out
+          behind a configuration reply that waits for tx0.
+P2        A 3-bit frame number lets a link that rejoins eight frames     serious  Markers carry 12-bit frame numbers and each link tracks its    ``silent_link``
+          late have its old stubs admitted into a newer frame.                    full expected frame. After a substitute marker the link drops
+                                                                                  items until a marker shows that it has caught up.
+P3        After reset, one silent link keeps the window shut and holds   serious  The window opens from the links that have reported once the   ``reset``
+          rx0, so configuration cannot reach the block.                           timeout has counted from the end of reset. The silent link
+                                                                                  resynchronizes at its first marker.
+P4        A reset inside a configuration packet makes its continuation   serious  Control words carry a type that separates markers, headers    ``reset``
+          words decode as markers or new requests.                                and continuation words. After reset, continuation words are
+                                                                                  discarded until a header.
+P5        Disabling a link sets ``err`` again in every frame, so the     minor    Substitute markers of a disabled link set no error.            ``disable``
+          flag cannot report faults on the other links.
+========= ============================================================== ======== ============================================================== ==================================
