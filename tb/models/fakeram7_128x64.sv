@@ -1,5 +1,3 @@
-// behavioural model of the single-port table macro; a read of the address
-// written at the same edge returns the old entry, and rd_out holds while ce_in is low
 module fakeram7_128x64 (
   output logic [63:0] rd_out,
   input  logic [6:0]  addr_in,
@@ -11,6 +9,8 @@ module fakeram7_128x64 (
 
   logic [63:0] memory [0:127];
 
+  // a read of the address written at the same edge returns the old entry,
+  // and rd_out holds its value while ce_in is low
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= memory[addr_in];

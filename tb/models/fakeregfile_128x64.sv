@@ -1,5 +1,3 @@
-// behavioural model of the 1R1W reorder macro; a read of the address written
-// at the same edge returns the old word, and rdata_out holds while ren_in is low
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -14,6 +12,8 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [0:127];
 
+  // a read of the address written at the same edge returns the old word,
+  // and rdata_out holds its value while ren_in is low
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
