@@ -1,0 +1,104 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export DESIGN_DIR := flow/stub_router
+export THREADS ?= 8
+export TMPDIR ?= /tmp
+
+# rtl from design.json; PIPELINES overrides the rtl's own setting only when given
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null)
+PIPELINES ?=
+export RTL_FILES RTL_INCLUDES PIPELINES
+
+FLOW_DIR ?= build/flow$(if $(PIPELINES),/pipelines_$(PIPELINES))
+export STAGE_DIR := $(FLOW_DIR)
+LOGS := $(FLOW_DIR)/logs
+
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+RUN := scripts/run_stage.sh $(LOGS)
+STAMP := scripts/stamp.sh
+TOOLS := "openroad=$(shell openroad -version 2>/dev/null)" "yosys=$(shell yosys -V 2>/dev/null)"
+
+COMMON := $(DESIGN_DIR)/setup.tcl flow/lib/load.tcl
+SYNTH_INPUTS := flow/lib/synth.tcl $(DESIGN_DIR)/setup.tcl $(RTL_FILES)
+FLOORPLAN_INPUTS := $(COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl $(DESIGN_DIR)/floorplan.tcl $(DESIGN_DIR)/pins.tcl
+POWER_INPUTS := $(COMMON) flow/lib/power.tcl $(DESIGN_DIR)/power.tcl
+GLOBAL_PLACE_INPUTS := $(COMMON) flow/lib/global_place.tcl constraints/func.sdc
+SCAN_INPUTS := $(COMMON) flow/lib/scan_stitch.tcl flow/lib/scan.tcl
+REPAIR_INPUTS := $(COMMON) flow/lib/repair.tcl constraints/func.sdc
+PLACE_INPUTS := $(COMMON) flow/lib/detail_place.tcl flow/lib/report.tcl constraints/func.sdc
+
+.PHONY: help synth floorplan place ci-flow check-flow check-targets test-check-targets early clean-flow FORCE
+
+help:
+	@echo "make synth | floorplan | place | ci-flow | check-flow | check-targets | test-check-targets | early | clean-flow"
+	@echo "variables: PIPELINES=2..4 (overrides the rtl), THREADS=$(THREADS), FLOW_DIR=$(FLOW_DIR)"
+
+synth: $(FLOW_DIR)/1_synth.v
+	@cat $(FLOW_DIR)/synth_report.txt
+
+floorplan: $(FLOW_DIR)/2_power.odb
+
+place: $(FLOW_DIR)/3_place.odb
+	@head -14 $(FLOW_DIR)/3_place_timing.rpt
+
+ci-flow: check-flow check-targets
+
+# content stamps of each stage's sources and settings
+$(FLOW_DIR)/1_synth.inputs: INPUTS = $(SYNTH_INPUTS)
+$(FLOW_DIR)/2_floorplan.inputs: INPUTS = $(FLOORPLAN_INPUTS)
+$(FLOW_DIR)/2_power.inputs: INPUTS = $(POWER_INPUTS)
+$(FLOW_DIR)/3_global_place.inputs: INPUTS = $(GLOBAL_PLACE_INPUTS)
+$(FLOW_DIR)/3_scan.inputs: INPUTS = $(SCAN_INPUTS)
+$(FLOW_DIR)/3_repair.inputs: INPUTS = $(REPAIR_INPUTS)
+$(FLOW_DIR)/3_place.inputs: INPUTS = $(PLACE_INPUTS)
+$(FLOW_DIR)/%.inputs: FORCE
+	@$(STAMP) $@ $(TOOLS) "pipelines=$(PIPELINES)" "rtl=$(RTL_FILES)" -- $(INPUTS)
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
+	@test -n "$(RTL_FILES)" || { echo "no rtl: design.json lists no files, give RTL_FILES"; exit 1; }
+	@$(RUN) 1_synth yosys -c flow/lib/synth.tcl
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.inputs $(FLOW_DIR)/1_synth.v
+	@$(RUN) 2_floorplan $(OPENROAD) flow/lib/floorplan.tcl
+
+$(FLOW_DIR)/2_power.odb: $(FLOW_DIR)/2_power.inputs $(FLOW_DIR)/2_floorplan.odb
+	@$(RUN) 2_power $(OPENROAD) flow/lib/power.tcl
+
+$(FLOW_DIR)/3_global_place.odb: $(FLOW_DIR)/3_global_place.inputs $(FLOW_DIR)/2_power.odb
+	@$(RUN) 3_global_place $(OPENROAD) flow/lib/global_place.tcl
+
+$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_scan.inputs $(FLOW_DIR)/3_global_place.odb
+	@$(RUN) 3_scan $(OPENROAD) flow/lib/scan_stitch.tcl
+
+$(FLOW_DIR)/3_repair.odb: $(FLOW_DIR)/3_repair.inputs $(FLOW_DIR)/3_scan.odb
+	@$(RUN) 3_repair $(OPENROAD) flow/lib/repair.tcl
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.inputs $(FLOW_DIR)/3_repair.odb
+	@$(RUN) 3_place $(OPENROAD) flow/lib/detail_place.tcl
+
+# checks on the placed database, every run
+check-flow: $(FLOW_DIR)/3_scan.odb
+	@CHECK_STAGE=3_scan CHECK_MODE=func CHECK_SDC=constraints/func.sdc $(RUN) check_flow_func $(OPENROAD) flow/lib/check_flow.tcl
+	@CHECK_STAGE=3_scan CHECK_MODE=shift CHECK_SDC=constraints/shift.sdc $(RUN) check_flow_shift $(OPENROAD) flow/lib/check_flow.tcl
+
+check-targets: $(FLOW_DIR)/3_scan.odb
+	@CHECK_DB=$(FLOW_DIR)/3_scan.odb CHECK_FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb $(RUN) check_targets $(OPENROAD) scripts/check_targets.tcl
+
+# the target check must fail on a database with one link pin moved
+test-check-targets: $(FLOW_DIR)/3_scan.odb
+	@$(RUN) fault_pin_moved $(OPENROAD) tests/flow/move_pin.tcl
+	@if CHECK_DB=$(FLOW_DIR)/fault_pin_moved.odb CHECK_FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb $(OPENROAD) scripts/check_targets.tcl >$(LOGS)/fault_check.log 2>&1; then \
+	  echo "check_targets passed a database with a moved pin"; exit 1; \
+	fi
+	@grep "FAIL" $(LOGS)/fault_check.log
+	@echo "check_targets failed on the moved pin, as it must"
+
+early: $(FLOW_DIR)/3_scan.odb
+	signoff run signoff/stub_router.toml --early $(FLOW_DIR)/3_scan.odb --out $(FLOW_DIR)/early
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.inputs $(FLOW_DIR)/1_synth.v $(LOGS)

@@ -1,0 +1,36 @@
+# times in ps, capacitances in fF
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# shift mode
+# scan_en is held high while the chains shift, so every scan flip-flop takes SI
+# and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [get_ports *]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64}]
+
+# every port has a fifth of the period outside
+set outside [at_mean_arrival clk]
+set inputs [get_ports {rx*_data[*] rx*_valid rx*_frame tx*_ready rst_n scan_en scan_in[*]}]
+set outputs [get_ports {tx*_data[*] tx*_valid tx*_last rx*_ready err scan_out[*]}]
+set_input_delay {*}$outside -max 1000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 1000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
