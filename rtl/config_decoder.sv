@@ -45,7 +45,8 @@ module config_decoder
     PHASE_WAIT_READ = 3'd2,
     PHASE_WAIT_COUNTER = 3'd3,
     PHASE_REPLY = 3'd4,
-    PHASE_SETTLE = 3'd5
+    PHASE_SETTLE = 3'd5,
+    PHASE_CHECK = 3'd6
   } phase_t;
 
   // boundary slots must be further apart than the five pipeline stages
@@ -159,23 +160,29 @@ module config_decoder
   assign address_writable = (register_address <= REGISTER_TIMEOUT) || address_boundary;
   assign address_readable = (register_address <= REGISTER_HI2) || address_link_counter || address_port_counter
                           || (register_address == REGISTER_NOSECTOR);
-  assign boundary_index = 3'(register_address - REGISTER_LO0);
+  assign boundary_index = 3'(register_address[3:0] - REGISTER_LO0[3:0]);
 
   // boundary set with the written value, refused when a point lies in all
   // three sectors, which is every lo at or below every hi
   logic [5:0][13:0] boundary;
   logic [5:0][13:0] boundary_candidate;
+  logic             boundary_overlap;
   logic             boundary_refused;
 
   always_comb begin
     boundary_candidate = boundary;
     boundary_candidate[boundary_index] = packet_data[13:0];
-    boundary_refused = 1'b1;
+    boundary_overlap = 1'b1;
     for (int lo = 0; lo < SECTORS; lo++) begin
       for (int hi = 0; hi < SECTORS; hi++) begin
-        boundary_refused = boundary_refused & (boundary_candidate[2 * lo] <= boundary_candidate[2 * hi + 1]);
+        boundary_overlap = boundary_overlap & (boundary_candidate[2 * lo] <= boundary_candidate[2 * hi + 1]);
       end
     end
+  end
+
+  // the check phase gives the comparison a cycle of its own
+  always_ff @(posedge clk) begin
+    boundary_refused <= boundary_overlap;
   end
 
   // register writes
@@ -313,8 +320,11 @@ module config_decoder
     case (phase)
       PHASE_IDLE: begin
         if (packet_complete) begin
-          phase_next = PHASE_EXECUTE;
+          phase_next = PHASE_CHECK;
         end
+      end
+      PHASE_CHECK: begin
+        phase_next = PHASE_EXECUTE;
       end
       PHASE_EXECUTE: begin
         if (packet_opcode == OPCODE_TABLE_READ) begin

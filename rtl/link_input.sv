@@ -18,10 +18,13 @@ module link_input
   output logic        request_marker,
   output logic [11:0] request_frame,
   output logic [31:0] request_stub,
+  output logic        request_in_window,
+  output logic        request_below,
   input  logic        grant,
   input  logic        drop,
   input  logic [11:0] window_frame,
   input  logic        window_open,
+  input  logic        window_moved,
 
   input  logic        link_enable,
   input  logic [15:0] timeout,
@@ -106,10 +109,6 @@ module link_input
   // link state
   link_state_t state;
   logic [11:0] expected;
-  logic        window_seen;
-  logic        fixup;
-  logic        enable_change;
-  logic        active;
   logic        state_run;
   logic        state_skip;
   logic        state_sync;
@@ -122,11 +121,35 @@ module link_input
   assign state_off = state == LINK_OFF;
   assign state_timed = state_run | state_skip;
 
-  // the first open cycle only realigns e, so that a report that raced the
-  // opening of the window cannot leave the link above F
-  assign fixup = window_open & ~window_seen;
+  // e against the window, kept as the registered difference e - F so that
+  // no subtraction lies on the admission path; after F moves or e jumps the
+  // difference is taken again and the link waits one cycle
+  logic [11:0] window_difference;
+  logic        relation_valid;
+  logic        relation_fresh;
+  logic        expected_at_window;
+  logic        expected_above_window;
+  logic        expected_below_window;
+
+  assign relation_fresh = relation_valid & ~window_moved;
+  assign expected_at_window = window_difference == 12'd0;
+  assign expected_below_window = window_difference[11];
+  assign expected_above_window = ~expected_below_window & ~expected_at_window;
+  assign request_in_window = expected_at_window | (window_difference == 12'd1);
+  assign request_below = expected_below_window;
+
+  // the first fresh open cycle only realigns e, so that a report that raced
+  // the opening of the window cannot leave the link above F
+  logic window_seen;
+  logic opening;
+  logic fixup;
+  logic enable_change;
+  logic active;
+
+  assign opening = window_open & ~window_seen;
+  assign fixup = opening & relation_fresh;
   assign enable_change = link_enable == state_off;
-  assign active = ~fixup & ~enable_change;
+  assign active = relation_fresh & ~opening & ~enable_change;
 
   // marker and stub against e
   logic [11:0] marker_difference;
@@ -143,25 +166,15 @@ module link_input
   assign marker_previous = marker_difference == 12'hFFF;
   assign crossing_match = head_word[25:23] == expected[2:0];
 
-  // e against the window
-  logic [11:0] window_difference;
-  logic        expected_at_window;
-  logic        expected_above_window;
-  logic        expected_below_window;
-
-  assign window_difference = expected - window_frame;
-  assign expected_at_window = window_difference == 12'd0;
-  assign expected_below_window = window_difference[11];
-  assign expected_above_window = ~expected_below_window & ~expected_at_window;
-
-  // frame timer
+  // frame timer, with its comparison against the timeout registered
   logic [15:0] timer;
+  logic        timer_done;
   logic        timer_active;
   logic        timer_expired;
   logic        timer_catch_up;
 
-  assign timer_active = window_open & state_timed & ~expected_above_window;
-  assign timer_expired = timer_active & (timer >= timeout);
+  assign timer_active = window_seen & state_timed & ~expected_above_window;
+  assign timer_expired = relation_fresh & timer_active & timer_done;
   assign timer_catch_up = timer_expired & expected_below_window;
 
   // requests to the merge
@@ -185,7 +198,7 @@ module link_input
   assign request_marker = substitute_request | ~is_stub;
   assign request_frame = expected;
   assign request_stub = head_word;
-  assign take = grant | drop;
+  assign take = (grant | drop) & request_valid;
 
   // items consumed without the merge
   logic header_allowed;
@@ -210,17 +223,22 @@ module link_input
   logic        step;
   logic        sync_report;
   logic        rejoin;
+  logic        jump_to_window;
   logic [11:0] expected_base;
   logic [11:0] expected_next;
+  logic [11:0] difference_base;
+  logic [11:0] difference_next;
   link_state_t state_next;
 
   assign step = (substitute_request | own_request & is_marker) & take;
   assign sync_report = consume_local & state_sync & is_marker;
   assign rejoin = consume_local & state_skip & is_marker & marker_previous;
 
+  assign jump_to_window = fixup & (~state_run | expected_above_window) | timer_catch_up;
+
   always_comb begin
     expected_base = expected;
-    if (fixup & (~state_run | expected_above_window) | timer_catch_up) begin
+    if (jump_to_window) begin
       expected_base = window_frame;
     end else if (sync_report) begin
       expected_base = head_word[11:0] + 12'd1;
@@ -228,6 +246,17 @@ module link_input
   end
 
   assign expected_next = step ? expected + 12'd1 : expected_base;
+
+  always_comb begin
+    difference_base = window_difference;
+    if (~relation_fresh) begin
+      difference_base = expected - window_frame;
+    end else if (jump_to_window) begin
+      difference_base = 12'd0;
+    end
+  end
+
+  assign difference_next = step ? window_difference + 12'd1 : difference_base;
 
   always_comb begin
     state_next = state;
@@ -246,16 +275,28 @@ module link_input
 
   // held items stop the timer, and every change of e restarts it
   logic        held;
+  logic        timer_clear;
+  logic        timer_count;
+  logic        timer_reached;
+  logic        timer_reached_next;
   logic [15:0] timer_next;
+  logic        timer_done_next;
 
   assign held = request_valid & ~take | active & is_config & is_header & ~header_allowed;
+  assign timer_clear = relation_fresh & (~timer_active | step);
+  assign timer_count = relation_fresh & ~timer_clear & ~timer_done & ~held;
+  assign timer_reached = timer >= timeout;
+  assign timer_reached_next = {1'b0, timer} + 17'd1 >= {1'b0, timeout};
 
   always_comb begin
     timer_next = timer;
-    if (~timer_active | step) begin
+    timer_done_next = timer_reached;
+    if (timer_clear) begin
       timer_next = 16'd0;
-    end else if (~timer_expired & ~held) begin
+      timer_done_next = 1'b0;
+    end else if (timer_count) begin
       timer_next = timer + 16'd1;
+      timer_done_next = timer_reached_next;
     end
   end
 
@@ -264,12 +305,18 @@ module link_input
       state <= LINK_SYNC;
       expected <= 12'd0;
       timer <= 16'd0;
+      timer_done <= 1'b0;
       window_seen <= 1'b0;
+      window_difference <= 12'd0;
+      relation_valid <= 1'b0;
     end else begin
       state <= state_next;
       expected <= expected_next;
       timer <= timer_next;
-      window_seen <= window_open;
+      timer_done <= timer_done_next;
+      window_seen <= window_seen | fixup;
+      window_difference <= difference_next;
+      relation_valid <= ~sync_report;
     end
   end
 
@@ -327,7 +374,7 @@ module link_input
       error_protocol <= 1'b0;
     end else begin
       accepted_increment <= own_request & is_stub & grant;
-      dropped_increment <= consume_local & drop_local | own_request & drop;
+      dropped_increment <= consume_local & drop_local | own_request & drop & request_valid;
       substitute_increment <= substitute_request & take;
       report_valid <= sync_report;
       error_timeout <= substitute_request & ~state_off & take;

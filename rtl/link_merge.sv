@@ -14,12 +14,15 @@ module link_merge
   input  logic                        window_open_in,
   output logic [11:0]                 window_frame,
   output logic                        window_open,
+  output logic                        window_moved,
 
   input  logic [LINK_COUNT-1:0]       request_candidate,
   input  logic [LINK_COUNT-1:0]       request_valid,
   input  logic [LINK_COUNT-1:0]       request_marker,
   input  logic [LINK_COUNT-1:0][11:0] request_frame,
   input  logic [LINK_COUNT-1:0][31:0] request_stub,
+  input  logic [LINK_COUNT-1:0]       request_in_window,
+  input  logic [LINK_COUNT-1:0]       request_below,
   output logic [LINK_COUNT-1:0]       grant,
   output logic [LINK_COUNT-1:0]       drop,
 
@@ -44,14 +47,16 @@ module link_merge
 
   localparam int INDEX_BITS = (LINK_COUNT > 2) ? 2 : 1;
 
-  // local copy of the window
+  // local copy of the window, with a flag in the first cycle of a new F
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       window_frame <= 12'd0;
       window_open <= 1'b0;
+      window_moved <= 1'b0;
     end else begin
       window_frame <= window_frame_in;
       window_open <= window_open_in;
+      window_moved <= window_frame_in != window_frame;
     end
   end
 
@@ -74,19 +79,6 @@ module link_merge
     end
   end
 
-  // window gate
-  logic [LINK_COUNT-1:0] in_window;
-  logic [LINK_COUNT-1:0] below_window;
-
-  always_comb begin
-    for (int n = 0; n < LINK_COUNT; n++) begin
-      logic [11:0] difference;
-      difference = request_frame[n] - window_frame;
-      in_window[n] = (difference == 12'd0) || (difference == 12'd1);
-      below_window[n] = difference[11];
-    end
-  end
-
   // credits
   logic [CREDIT_BITS-1:0] credit;
   logic [1:0]             credit_returned;
@@ -101,7 +93,10 @@ module link_merge
   logic [INDEX_BITS-1:0] pointer;
   logic                  admit;
 
-  assign eligible = request_candidate & in_window & {LINK_COUNT{window_open & credit_available & ~slot_pending}};
+  // window gate: F and F + 1 compete for the slot, later frames wait, and
+  // earlier ones are dropped; a link acts on grant or drop only with its
+  // request_valid, which settles later than the candidate
+  assign eligible = request_candidate & request_in_window & {LINK_COUNT{window_open & credit_available & ~slot_pending}};
 
   always_comb begin
     logic found;
@@ -119,9 +114,9 @@ module link_merge
     end
   end
 
-  assign grant = choice & request_valid;
-  assign drop = below_window & request_valid & {LINK_COUNT{window_open}};
-  assign admit = |grant;
+  assign grant = choice;
+  assign drop = request_below & {LINK_COUNT{window_open}};
+  assign admit = |(choice & request_valid);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -96,7 +96,7 @@ module transform_pipeline
   end
 
   // boundary write waiting for its slot to reach the sector compare;
-  // config_decoder spaces boundary slots by more than the five stages
+  // config_decoder spaces boundary slots by more than the four stages
   logic [2:0]  boundary_index;
   logic [13:0] boundary_value;
 
@@ -227,18 +227,20 @@ module transform_pipeline
     s5_bend_high <= 10'($signed(bend_gain) * $signed(bend_in[6:4]));
   end
 
-  // edge 6, products summed and rounded half up
-  logic signed [18:0] phi_product;
+  // edge 6, products summed and rounded half up; phi takes its offset here
+  // as well, scaled by 128 so that the floor is unchanged, which leaves
+  // edge 7 free for the sector compare
+  logic signed [20:0] phi_sum;
   logic signed [12:0] z_product;
   logic signed [13:0] bend_product;
-  logic signed [10:0] phi_rounded;
+  logic [13:0]        phi_global;
   logic signed [9:0]  z_rounded;
   logic signed [9:0]  bend_rounded;
 
-  assign phi_product = 19'(s5_phi_low) + (19'(s5_phi_high) <<< 4);
+  assign phi_sum = 21'(s5_phi_low) + (21'(s5_phi_high) <<< 4) + $signed({s5_phi_offset, 7'd64});
   assign z_product = 13'(s5_z_low) + (13'(s5_z_high) <<< 3);
   assign bend_product = 14'(s5_bend_low) + (14'(s5_bend_high) <<< 4);
-  assign phi_rounded = 11'((phi_product + 19'sd64) >>> 7);
+  assign phi_global = phi_sum[20:7];
   assign z_rounded = 10'((z_product + 13'sd4) >>> 3);
   assign bend_rounded = 10'((bend_product + 14'sd8) >>> 4);
 
@@ -249,10 +251,9 @@ module transform_pipeline
   logic [2:0]  s6_link;
   logic [5:0]  s6_module;
   logic [5:0]  s6_crossing;
-  logic [13:0] s6_phi_offset;
+  logic [13:0] s6_phi;
   logic [11:0] s6_radius;
   logic [12:0] s6_z_offset;
-  logic signed [10:0] s6_phi_delta;
   logic signed [9:0]  s6_z_delta;
   logic signed [9:0]  s6_bend;
   logic        s6_clk;
@@ -281,20 +282,17 @@ module transform_pipeline
     s6_link <= s5_link;
     s6_module <= s5_module;
     s6_crossing <= s5_crossing;
-    s6_phi_offset <= s5_phi_offset;
+    s6_phi <= phi_global;
     s6_radius <= s5_radius;
     s6_z_offset <= s5_z_offset;
-    s6_phi_delta <= phi_rounded;
     s6_z_delta <= z_rounded;
     s6_bend <= bend_rounded;
   end
 
-  // edge 7, offsets, bend saturation and the global stub
-  logic [13:0] phi;
+  // edge 7, offsets, bend saturation, the global stub and the sector compare
   logic [12:0] z;
   logic [7:0]  bend;
 
-  assign phi = s6_phi_offset + 14'(s6_phi_delta);
   assign z = s6_z_offset + 13'(s6_z_delta);
 
   always_comb begin
@@ -307,9 +305,28 @@ module transform_pipeline
     end
   end
 
+  // sector boundaries of this pipeline, lo0 hi0 lo1 hi1 lo2 hi2; a boundary
+  // slot writes them as it leaves edge 6, behind the stubs admitted before it
+  logic [5:0][13:0] boundary;
+  logic [2:0]       sectors;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      boundary <= BOUNDARY_RESET;
+    end else if (s6_boundary & (boundary_index < 3'd6)) begin
+      boundary[boundary_index] <= boundary_value;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SECTORS; s++) begin
+      sectors[s] = (s6_phi >= boundary[2 * s]) && (s6_phi <= boundary[2 * s + 1]);
+    end
+  end
+
   logic        s7_valid;
   logic        s7_marker;
-  logic        s7_boundary;
+  logic [2:0]  s7_sectors;
   logic [11:0] s7_frame;
   logic [2:0]  s7_link;
   logic [63:0] s7_stub;
@@ -319,11 +336,9 @@ module transform_pipeline
     if (!reset_n) begin
       s7_valid <= 1'b0;
       s7_marker <= 1'b0;
-      s7_boundary <= 1'b0;
     end else begin
       s7_valid <= s6_valid;
       s7_marker <= s6_marker;
-      s7_boundary <= s6_boundary;
     end
   end
 
@@ -337,45 +352,24 @@ module transform_pipeline
   always_ff @(posedge s7_clk) begin
     s7_frame <= s6_frame;
     s7_link <= s6_link;
-    s7_stub <= {WORD_STUB, s6_crossing, phi, s6_radius, z, bend, s6_link, s6_module};
+    s7_stub <= {WORD_STUB, s6_crossing, s6_phi, s6_radius, z, bend, s6_link, s6_module};
+    s7_sectors <= sectors;
   end
 
-  // sector boundaries of this pipeline, lo0 hi0 lo1 hi1 lo2 hi2
-  logic [5:0][13:0] boundary;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      boundary <= BOUNDARY_RESET;
-    end else if (s7_boundary & (boundary_index < 3'd6)) begin
-      boundary[boundary_index] <= boundary_value;
-    end
-  end
-
-  // sector compare, registered by the output buffer at edge 8
-  logic [13:0] item_phi;
-  logic [2:0]  sectors;
-
-  assign item_phi = s7_stub[55:42];
-
-  always_comb begin
-    for (int s = 0; s < SECTORS; s++) begin
-      sectors[s] = (item_phi >= boundary[2 * s]) && (item_phi <= boundary[2 * s + 1]);
-    end
-  end
-
-  assign item_valid = s7_valid & (s7_marker | (sectors != 3'd0));
+  // item for the output buffer write at edge 8
+  assign item_valid = s7_valid & (s7_marker | (s7_sectors != 3'd0));
   assign item_marker = s7_marker;
   assign item_link = s7_link;
   assign item_frame = s7_frame;
   assign item_bin = s7_marker ? 3'd0 : s7_stub[58:56];
-  assign item_sectors = s7_marker ? 3'd0 : sectors;
+  assign item_sectors = s7_marker ? 3'd0 : s7_sectors;
   assign item_stub = s7_stub;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       nosector <= 1'b0;
     end else begin
-      nosector <= s7_valid & ~s7_marker & (sectors == 3'd0);
+      nosector <= s7_valid & ~s7_marker & (s7_sectors == 3'd0);
     end
   end
 
