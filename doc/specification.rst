@@ -210,6 +210,10 @@ timeout register, the link_input inserts a substitute marker for e behind the la
 counts it, sets the timeout cause of ``err``, and goes to skip with e + 1. A link in sync after the window has
 opened is timed in the same way, with e = F.
 
+A link whose e is below F is timed as well, because a silent link that has fallen behind would otherwise hold the
+window for good. When its timer expires, e becomes F without a substitute marker, since the frames below F are
+already closed, and the link is timed again at F. Every change of e restarts the timer.
+
 A substitute marker of a disabled link (state off) sets no error, so ``err`` can still report faults on the links
 that remain enabled.
 
@@ -220,7 +224,9 @@ After reset every enabled link starts in sync and frame_control has no window. T
 M is the highest frame number reported by the enabled links. It opens when every enabled link has reported, or
 when the frame timeout has counted from the end of reset, whichever comes first. If no enabled link has reported
 by then, the window opens at the first report. A link that reports a number below M runs with e below F, and its
-items are dropped as below the window until it reaches F.
+items are dropped as below the window until it reaches F. Reports that arrive after the window has opened are not
+counted toward M. In the first cycle of the open window every link realigns: a link in sync, or one whose e lies
+above F because its report raced the opening, goes to skip with e = F.
 
 Configuration words pass from link 0 to config_decoder in every link state, so a packet can always disable a
 silent link. After reset config_decoder discards continuation words until a header arrives, because the sender may
@@ -305,8 +311,8 @@ edge register                                                         place
 4    table data register                                               pipeline column
 5    products, first stage                                             pipeline column
 6    products, second stage, rounded                                   pipeline column
-7    offsets, bend saturation, global stub                             pipeline column
-8    sector compare, output buffer write                               spine
+7    offsets, bend saturation, global stub, sector mask                pipeline column
+8    output buffer write                                               spine
 9    arbitration, bin-pointer update, pop                              spine
 10   write data at the port                                            port column
 11   reorder buffer write, captured by the macro                       port column
