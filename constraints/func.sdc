@@ -14,9 +14,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # and every clock gate follows its functional enable.
 set_case_analysis 0 [get_ports scan_en]
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [get_ports *]
+# drivers and loads, on the signal ports only
+set inputs [get_ports {clk rst_n scan_en scan_in[*] rx*_data[*] rx*_valid rx*_frame tx*_ready}]
+set outputs [get_ports {err scan_out[*] tx*_data[*] tx*_valid tx*_last rx*_ready}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_load 10 [concat $inputs $outputs]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

@@ -14,9 +14,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [get_ports *]
+# drivers and loads, on the signal ports only
+set inputs [get_ports {clk rst_n scan_en scan_in[*] rx*_data[*] rx*_valid rx*_frame tx*_ready}]
+set outputs [get_ports {err scan_out[*] tx*_data[*] tx*_valid tx*_last rx*_ready}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_load 10 [concat $inputs $outputs]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay
@@ -28,9 +30,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fak
 
 # every port has a fifth of the period outside
 set outside [at_mean_arrival clk]
-set inputs [get_ports {rx*_data[*] rx*_valid rx*_frame tx*_ready rst_n scan_en scan_in[*]}]
-set outputs [get_ports {tx*_data[*] tx*_valid tx*_last rx*_ready err scan_out[*]}]
-set_input_delay {*}$outside -max 1000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set data_inputs [get_ports {rx*_data[*] rx*_valid rx*_frame tx*_ready rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 1000 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 1000 $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -29,6 +29,6 @@ source $::env(DESIGN_DIR)/floorplan.tcl
 
 # well taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap_row_min_width
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 save_stage 2_floorplan

@@ -8,6 +8,18 @@ proc read_libraries {} {
   }
 }
 
+# slow and fast corners for hold repair; the macros have their typical view in both
+proc load_stage_corners {name} {
+  define_corners slow fast
+  foreach lib [concat [corner_libs SS {LVT SLVT RVT}] $::macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat [corner_libs FF {LVT SLVT RVT}] $::macro_libs] {
+    read_liberty -corner fast $lib
+  }
+  read_db $::stage_dir/$name.odb
+}
+
 proc read_views {} {
   read_lef $::tech_lef
   foreach lef [concat $::cell_lefs $::macro_lefs] {

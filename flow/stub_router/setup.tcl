@@ -55,7 +55,6 @@ set row_height 0.27
 set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set tap_row_min_width 14.0
 set macro_halo 1.08
 set pin_channel 4.32
 set pin_channel_density 40
@@ -91,6 +90,11 @@ set top_routing_layer M7
 set place_density 0.62
 set setup_margin 0
 set max_displacement {100 20}
+
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 10
 
 # scan
 set scan_chains 8
