@@ -30,11 +30,12 @@ GLOBAL_PLACE_INPUTS := $(COMMON) flow/lib/global_place.tcl constraints/func.sdc
 SCAN_INPUTS := $(COMMON) flow/lib/scan_stitch.tcl flow/lib/scan.tcl
 REPAIR_INPUTS := $(COMMON) flow/lib/repair.tcl constraints/func.sdc
 PLACE_INPUTS := $(COMMON) flow/lib/detail_place.tcl flow/lib/report.tcl constraints/func.sdc
+CLOCK_INPUTS := $(COMMON) flow/lib/clock.tcl $(DESIGN_DIR)/clock.tcl constraints/func.sdc
 
-.PHONY: help synth floorplan place ci-flow check-flow check-targets test-check-targets early clean-flow FORCE
+.PHONY: help synth floorplan place clock ci-flow check-flow check-targets test-check-targets early clean-flow FORCE
 
 help:
-	@echo "make synth | floorplan | place | ci-flow | check-flow | check-targets | test-check-targets | early | clean-flow"
+	@echo "make synth | floorplan | place | clock | ci-flow | check-flow | check-targets | test-check-targets | early | clean-flow"
 	@echo "variables: PIPELINES=2..4 (overrides the rtl), THREADS=$(THREADS), FLOW_DIR=$(FLOW_DIR)"
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -44,6 +45,8 @@ floorplan: $(FLOW_DIR)/2_power.odb
 
 place: $(FLOW_DIR)/3_place.odb
 	@head -14 $(FLOW_DIR)/3_place_timing.rpt
+
+clock: $(FLOW_DIR)/4_clock.odb
 
 ci-flow: check-flow check-targets
 
@@ -55,6 +58,7 @@ $(FLOW_DIR)/3_global_place.inputs: INPUTS = $(GLOBAL_PLACE_INPUTS)
 $(FLOW_DIR)/3_scan.inputs: INPUTS = $(SCAN_INPUTS)
 $(FLOW_DIR)/3_repair.inputs: INPUTS = $(REPAIR_INPUTS)
 $(FLOW_DIR)/3_place.inputs: INPUTS = $(PLACE_INPUTS)
+$(FLOW_DIR)/4_clock.inputs: INPUTS = $(CLOCK_INPUTS)
 $(FLOW_DIR)/%.inputs: FORCE
 	@$(STAMP) $@ $(TOOLS) "pipelines=$(PIPELINES)" "rtl=$(RTL_FILES)" -- $(INPUTS)
 
@@ -79,6 +83,9 @@ $(FLOW_DIR)/3_repair.odb: $(FLOW_DIR)/3_repair.inputs $(FLOW_DIR)/3_scan.odb
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.inputs $(FLOW_DIR)/3_repair.odb
 	@$(RUN) 3_place $(OPENROAD) flow/lib/detail_place.tcl
+
+$(FLOW_DIR)/4_clock.odb: $(FLOW_DIR)/4_clock.inputs $(FLOW_DIR)/3_place.odb
+	@$(RUN) 4_clock $(OPENROAD) flow/lib/clock.tcl
 
 # checks on the placed database, every run
 check-flow: $(FLOW_DIR)/3_scan.odb
