@@ -32,10 +32,10 @@ REPAIR_INPUTS := $(COMMON) flow/lib/repair.tcl constraints/func.sdc
 PLACE_INPUTS := $(COMMON) flow/lib/detail_place.tcl flow/lib/report.tcl constraints/func.sdc
 CLOCK_INPUTS := $(COMMON) flow/lib/clock.tcl $(DESIGN_DIR)/clock.tcl constraints/func.sdc
 
-.PHONY: help synth floorplan place clock ci-flow check-flow check-targets test-check-targets early clean-flow FORCE
+.PHONY: help synth floorplan place clock ci-flow check-flow check-targets test-check-flow test-check-targets early clean-flow FORCE
 
 help:
-	@echo "make synth | floorplan | place | clock | ci-flow | check-flow | check-targets | test-check-targets | early | clean-flow"
+	@echo "make synth | floorplan | place | clock | ci-flow | check-flow | check-targets | test-check-flow | test-check-targets | early | clean-flow"
 	@echo "variables: PIPELINES=2..4 (overrides the rtl), THREADS=$(THREADS), FLOW_DIR=$(FLOW_DIR)"
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -48,7 +48,7 @@ place: $(FLOW_DIR)/3_place.odb
 
 clock: $(FLOW_DIR)/4_clock.odb
 
-ci-flow: check-flow check-targets
+ci-flow: check-flow check-targets test-check-flow test-check-targets
 
 # content stamps of each stage's sources and settings
 $(FLOW_DIR)/1_synth.inputs: INPUTS = $(SYNTH_INPUTS)
@@ -94,6 +94,15 @@ check-flow: $(FLOW_DIR)/3_scan.odb
 
 check-targets: $(FLOW_DIR)/3_scan.odb
 	@CHECK_DB=$(FLOW_DIR)/3_scan.odb CHECK_FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb $(RUN) check_targets $(OPENROAD) scripts/check_targets.tcl
+
+# the flow check must fail on constraints where err's output delays name a port that does not exist
+test-check-flow: $(FLOW_DIR)/3_scan.odb
+	@sed 's/\[get_ports err\]/[get_ports error_flag]/' constraints/func.sdc >$(FLOW_DIR)/fault_func.sdc
+	@if CHECK_STAGE=3_scan CHECK_MODE=func CHECK_SDC=$(FLOW_DIR)/fault_func.sdc $(OPENROAD) flow/lib/check_flow.tcl >$(LOGS)/fault_check_flow.log 2>&1; then \
+	  echo "check_flow passed constraints that match nothing"; exit 1; \
+	fi
+	@grep "FAIL" $(LOGS)/fault_check_flow.log
+	@echo "check_flow failed on the broken constraints, as it must"
 
 # the target check must fail on a database with one link pin moved
 test-check-targets: $(FLOW_DIR)/3_scan.odb

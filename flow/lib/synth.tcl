@@ -39,10 +39,10 @@ set liberty_args {}
 foreach lib [corner_libs $synth_corner $synth_flavours] {
   lappend liberty_args -liberty $lib
 }
-abc -D $synth_clock_ps {*}$liberty_args {*}$dont_use_args
+abc -D $abc_delay_target {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 
 # reports

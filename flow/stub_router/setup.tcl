@@ -29,7 +29,7 @@ set synth_corner SS
 set synth_flavours {LVT SLVT}
 set flop_library [corner_libs SS LVT]
 set flop_library [lsearch -inline $flop_library *SEQ*]
-set synth_clock_ps 1000
+set abc_delay_target 800
 # flops without a scan twin, latches and the asynchronous flop stay out of the netlist
 set synth_dont_use {
   DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* DFFLQN*_ASAP7_75t_*
