@@ -177,6 +177,8 @@ class stub_router_bench;
   int rate_last [LINKS];
   int rate_count [LINKS];
   int tag_edge [int];
+  int held_edges [LINKS];
+  int probe_transfers;
 
   int ready_mode [PORTS];
   int ready_percent;
@@ -819,6 +821,7 @@ class stub_router_bench;
 
     // receive transfers
     for (int l = 0; l < LINKS; l++) begin
+      if (drove_valid[l] && !drove_ready[l]) held_edges[l]++;
       if (drove_valid[l] && drove_ready[l]) begin
         if (drove_probe[l]) begin
           bit allowed;
@@ -827,6 +830,7 @@ class stub_router_bench;
             if (k >= resets[i].start && k <= resets[i].start + 1) allowed = 1;
           end
           if (!allowed && reset_judged(k)) fail($sformatf("rx%0d: transfer during reset", l));
+          probe_transfers++;
         end else if (rx_queue[l].size() > 0) begin
           rx_item_t it;
           it = rx_queue[l].pop_front();
@@ -1513,6 +1517,7 @@ class stub_router_bench;
       rate_last[l] = -1;
       rate_count[l] = 0;
       link_disabled_at[l] = -1;
+      held_edges[l] = 0;
     end
     for (int p = 0; p < PORTS; p++) begin
       ready_mode[p] = READY_HIGH;
@@ -1533,6 +1538,7 @@ class stub_router_bench;
       resets.push_back(s);
     end
     next_ticket = 0;
+    probe_transfers = 0;
     latency_id = -1;
     latency_edge = -1;
     err_low_required = 0;

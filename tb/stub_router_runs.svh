@@ -239,7 +239,14 @@
       t = config_read(REG_ERROR, CHECK_EXACT, 0, 0);
     end
     push_light_frame(f, 8, 4, 8'h01, FATE_MUST);
-    wait_edges(900);
+    begin
+      int held;
+      held = held_edges[0];
+      wait_edges(900);
+      held = held_edges[0] - held;
+      note($sformatf("rx0 held for %0d of 900 edges behind replies that wait for tx0", held));
+      if (held <= reg_timeout) fail("bench: rx0 was not held for longer than the frame timeout");
+    end
     ready_mode[0] = READY_HIGH;
     wait_frame_done(f, 4000);
     config_write(REG_TIMEOUT, 65535);
@@ -299,7 +306,8 @@
     while (reset_pattern.size() > 0 || edge_count < latest_exit() + 1) step();
     foreach (rx_queue[0][i]) rx_queue[0][i].hold = 0;
     highest = retarget_after_reset();
-    note($sformatf("links report up to frame %0d after the reset", highest));
+    note($sformatf("links report up to frame %0d after the reset, %0d offered words were cut by resets", highest,
+                   probe_transfers));
     if (highest < 0) fail("bench: no marker queued after the reset");
     wait_frame_done(4, 20000);
     wait_queues_empty(2000);
@@ -535,6 +543,21 @@
     end
     wait_frame_done(109, 20000);
     wait_queues_empty(1000);
+    begin
+      int delivered;
+      int dropped;
+      delivered = 0;
+      dropped = 0;
+      foreach (stubs[id]) begin
+        if (stubs[id].link == 2 && stubs[id].frame == 107 && stubs[id].live) begin
+          if (stubs[id].obs_ports != 0) delivered++;
+          else dropped++;
+        end
+      end
+      note($sformatf("rx2 disabled at edge %0d: %0d stubs of frame 107 delivered, %0d dropped", link_disabled_at[2],
+                     delivered, dropped));
+      if (delivered == 0 || dropped == 0) fail("bench: the disable did not fall inside the burst of rx2");
+    end
 
     // rx2 enabled again with frame 110 open rejoins at its marker for frame 112
     wait_edges(30);
