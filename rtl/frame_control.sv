@@ -61,47 +61,57 @@ module frame_control
 
   // the window may open once every enabled link has reported, or after the
   // timeout once one has; the highest report is then found by a scan of one
-  // link per cycle, which starts again whenever a report or the enables change
+  // link per cycle, which starts again whenever a report or the enables
+  // change. The scan is pipelined (select, compare, open), so the window
+  // opens three cycles after the last link is selected.
   logic [LINKS-1:0] counted;
   logic [LINKS-1:0] enable_seen;
   logic             open_allowed;
   logic             scan_restart;
-  logic [2:0]       scan_link;
+  logic [3:0]       scan_step;
+  logic             scan_valid;
+  logic             scan_counted;
+  logic             scan_last;
+  logic [11:0]      scan_value;
   logic             scan_have;
   logic [11:0]      scan_max;
-  logic [11:0]      scan_value;
   logic [11:0]      scan_difference;
   logic             scan_take;
-  logic [11:0]      scan_result;
-  logic             scan_finish;
+  logic             scan_done;
 
   assign counted = reported & link_enable;
   assign open_allowed = (counted != '0) & ((counted == link_enable) | resync_expired);
-  assign scan_restart = ~open_allowed | (report_new != '0) | (link_enable != enable_seen);
-  assign scan_value = report_value[scan_link];
+  assign scan_restart = window_open | ~open_allowed | (report_new != '0) | (link_enable != enable_seen);
   assign scan_difference = scan_value - scan_max;
-  assign scan_take = counted[scan_link] & (~scan_have | ~scan_difference[11] & (scan_difference != 12'd0));
-  assign scan_result = scan_take ? scan_value : scan_max;
-  assign scan_finish = ~window_open & ~scan_restart & (scan_link == 3'(LINKS - 1));
+  assign scan_take = scan_valid & scan_counted & (~scan_have | ~scan_difference[11] & (scan_difference != 12'd0));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       enable_seen <= '0;
-      scan_link <= 3'd0;
+      scan_step <= 4'd0;
+      scan_valid <= 1'b0;
       scan_have <= 1'b0;
+      scan_done <= 1'b0;
     end else begin
       enable_seen <= link_enable;
       if (scan_restart) begin
-        scan_link <= 3'd0;
+        scan_step <= 4'd0;
+        scan_valid <= 1'b0;
         scan_have <= 1'b0;
+        scan_done <= 1'b0;
       end else begin
-        scan_link <= scan_link + 3'd1;
+        scan_step <= scan_step + 4'(scan_step != 4'(LINKS));
+        scan_valid <= scan_step != 4'(LINKS);
         scan_have <= scan_have | scan_take;
+        scan_done <= scan_done | scan_valid & scan_last;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    scan_value <= report_value[scan_step[2:0]];
+    scan_counted <= counted[scan_step[2:0]];
+    scan_last <= scan_step == 4'(LINKS - 1);
     if (scan_take) begin
       scan_max <= scan_value;
     end
@@ -166,8 +176,8 @@ module frame_control
     if (!reset_n) begin
       window_frame <= 12'd0;
       window_open <= 1'b0;
-    end else if (scan_finish) begin
-      window_frame <= scan_result + 12'd1;
+    end else if (scan_done & ~scan_restart) begin
+      window_frame <= scan_max + 12'd1;
       window_open <= 1'b1;
     end else if (advance) begin
       window_frame <= window_frame + 12'd1;

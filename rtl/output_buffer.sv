@@ -83,19 +83,33 @@ module output_buffer
     assign entry[e] = value;
   end
 
-  // sector heads, prefetched so that the crossbar sees registers
-  logic [2:0]                       head_valid;
-  logic [2:0][63:0]                 head_entry;
-  logic [2:0][INDEX_BITS-1:0]       head_index;
-  logic [2:0]                       head_marker;
-  logic [2:0]                       head_stub;
+  // sector heads, prefetched so that the crossbar sees registers: the
+  // fields that decide a grant and the entry index, by which the stub is
+  // read in parallel with the arbitration
+  logic [2:0]                 head_valid;
+  logic [2:0][7:0]            head_control;
+  logic [2:0][INDEX_BITS-1:0] head_index;
+  logic [2:0]                 head_marker;
+  logic [2:0]                 head_stub;
 
   always_comb begin
     for (int s = 0; s < SECTORS; s++) begin
-      head_marker[s] = head_valid[s] & head_entry[s][63];
-      head_stub[s] = head_valid[s] & ~head_entry[s][63];
+      head_marker[s] = head_valid[s] & head_control[s][7];
+      head_stub[s] = head_valid[s] & ~head_control[s][7];
     end
   end
+
+  // grant fields of an entry: {marker, slot, bin, link}
+  logic [OB_ENTRIES-1:0][7:0] entry_control;
+  logic [7:0]                 item_control;
+
+  always_comb begin
+    for (int e = 0; e < OB_ENTRIES; e++) begin
+      entry_control[e] = {entry[e][63:62], entry[e][58:56], entry[e][8:6]};
+    end
+  end
+
+  assign item_control = {item_marker, item_frame[0], item_bin, item_link};
 
   // a grant pops the head of the sector that its port serves
   logic [2:0] pop;
@@ -139,13 +153,13 @@ module output_buffer
   end
 
   // next head: the queue front, else the item arriving now
-  logic [2:0][63:0]           candidate_entry;
+  logic [2:0][7:0]            candidate_control;
   logic [2:0][INDEX_BITS-1:0] candidate_index;
   logic [2:0]                 candidate_valid;
 
   always_comb begin
     for (int s = 0; s < SECTORS; s++) begin
-      candidate_entry[s] = queue_empty[s] ? item_entry : entry[queue_front[s]];
+      candidate_control[s] = queue_empty[s] ? item_control : entry_control[queue_front[s]];
       candidate_index[s] = queue_empty[s] ? write_index : queue_front[s];
       candidate_valid[s] = ~queue_empty[s] | item_to[s];
     end
@@ -176,7 +190,7 @@ module output_buffer
   always_ff @(posedge clk) begin
     for (int s = 0; s < SECTORS; s++) begin
       if (head_load[s]) begin
-        head_entry[s] <= candidate_entry[s];
+        head_control[s] <= candidate_control[s];
         head_index[s] <= candidate_index[s];
       end
       if (from_queue[s]) begin
@@ -251,8 +265,8 @@ module output_buffer
   always_comb begin
     for (int s = 0; s < SECTORS; s++) begin
       marker_valid[s] = head_marker[s];
-      marker_link[s] = head_entry[s][8:6];
-      marker_slot[s] = head_entry[s][62];
+      marker_link[s] = head_control[s][2:0];
+      marker_slot[s] = head_control[s][6];
     end
   end
 
@@ -266,8 +280,8 @@ module output_buffer
 
   always_comb begin
     for (int s = 0; s < SECTORS; s++) begin
-      next_stub[s] = head_load[s] ? candidate_valid[s] & ~candidate_entry[s][63] : head_stub[s];
-      next_slot[s] = head_load[s] ? candidate_entry[s][62] : head_entry[s][62];
+      next_stub[s] = head_load[s] ? candidate_valid[s] & ~candidate_control[s][7] : head_stub[s];
+      next_slot[s] = head_load[s] ? candidate_control[s][6] : head_control[s][6];
     end
   end
 
@@ -304,9 +318,14 @@ module output_buffer
     end
   end
 
-  assign out_stub[0] = carries_middle[0] ? head_entry[1][61:0] : head_entry[0][61:0];
-  assign out_stub[1] = carries_middle[1] ? head_entry[1][61:0] : head_entry[2][61:0];
-  assign out_bin[0] = out_stub[0][58:56];
-  assign out_bin[1] = out_stub[1][58:56];
+  // stubs of the two outputs, read from the storage by the head index
+  logic [1:0][INDEX_BITS-1:0] out_index;
+
+  assign out_index[0] = carries_middle[0] ? head_index[1] : head_index[0];
+  assign out_index[1] = carries_middle[1] ? head_index[1] : head_index[2];
+  assign out_bin[0] = carries_middle[0] ? head_control[1][5:3] : head_control[0][5:3];
+  assign out_bin[1] = carries_middle[1] ? head_control[1][5:3] : head_control[2][5:3];
+  assign out_stub[0] = entry[out_index[0]][61:0];
+  assign out_stub[1] = entry[out_index[1]][61:0];
 
 endmodule

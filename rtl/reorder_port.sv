@@ -154,7 +154,7 @@ module reorder_port
   assign upstream_move = upstream_valid & ~spare_valid;
   assign issue_ok = ~upstream_valid | ~spare_valid;
   assign upstream_data = upstream_from_ram ? read_data : word_data;
-  assign upstream_last = ~upstream_from_ram & word_last;
+  assign upstream_last = upstream_valid & ~upstream_from_ram & word_last;
 
   // a reply waits for the port to be between frames; a readout waits for a
   // reply that is pending when it would begin
