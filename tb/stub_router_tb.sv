@@ -71,9 +71,10 @@ module stub_router_tb;
     rst_n = bench.in_rst_n;
   endtask
 
-  // the bench sees the pins at each falling edge and drives them for the next rising edge
+  // the bench sees the pins at each falling edge and drives them for the next rising edge; a falling edge
+  // before the first rising one comes only from a random start of clk and is ignored
   always @(negedge clk) begin
-    if (bench != null) begin
+    if (bench != null && edge_count > 0) begin
       bench.edge_count = edge_count;
       for (int l = 0; l < LINKS; l++) bench.out_rx_ready[l] = rx_ready[l] === 1'b1;
       for (int p = 0; p < PORTS; p++) begin
