@@ -743,14 +743,8 @@ class stub_router_bench;
     readout_stubs[p] = 0;
     current_bin[p] = 0;
     next_frame[p] = frame_add(f, 2);
-    if (bench_window == f) begin
-      bit done;
-      done = 1;
-      for (int q = f & 1; q < PORTS; q += 2) begin
-        if (next_frame[q] < 0 || frame_diff(next_frame[q], f) <= 0) done = 0;
-      end
-      if (done) bench_window = frame_add(f, 1);
-    end
+    // the window passes every frame whose three ports have all sent their trailers
+    while (bench_window >= 0 && frame_done(bench_window)) bench_window = frame_add(bench_window, 1);
   endfunction
 
   function void take_reply(int p, logic [63:0] w, bit last, int k);

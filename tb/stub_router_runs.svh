@@ -249,9 +249,38 @@
     end
     ready_mode[0] = READY_HIGH;
     wait_frame_done(f, 4000);
-    config_write(REG_TIMEOUT, 65535);
+
+    // an empty frame starts on port 2 while its last stub and trailer of the frame before still wait
+    f = f + 1;
+    push_light_frame(f, 6, 4, 8'hFF, FATE_MUST);
     push_light_frame(f + 1, 6, 4, 8'hFF, FATE_MUST);
+    for (int l = 0; l < LINKS; l++) begin
+      for (int i = 0; i < 4; i++) push_stub(l, new_stub(l, f + 2, rand_below(BINS), 1, FATE_MUST), 0, 4, 0);
+      push_marker(l, f + 2, COUNT_NONE, 0);
+    end
+    begin
+      int total;
+      total = 0;
+      while (total == 0 || !(next_frame[2] == f && readout_stubs[2] >= total - 1)) begin
+        step();
+        total = 0;
+        for (int b = 0; b < BINS; b++) begin
+          if (bin_must.exists((f * 8 + 2) * 8 + b)) total += bin_must[(f * 8 + 2) * 8 + b];
+        end
+        if (frame_done(f)) begin
+          fail("bench: the end of the readout on port 2 was missed");
+          break;
+        end
+      end
+    end
+    ready_mode[2] = READY_LOW;
     wait_frame_done(f + 1, 4000);
+    wait_edges(60);
+    ready_mode[2] = READY_HIGH;
+    wait_frame_done(f + 2, 4000);
+    config_write(REG_TIMEOUT, 65535);
+    push_light_frame(f + 3, 6, 4, 8'hFF, FATE_MUST);
+    wait_frame_done(f + 3, 4000);
     wait_replies(4000);
     check_counters_plain();
   endtask
@@ -393,6 +422,7 @@
       it.address = REG_TIMEOUT;
       it.id = next_ticket;
       it.check = CHECK_MODEL;
+      it.tag = 201;
       ticket = next_ticket;
       next_ticket++;
       rx_queue[0].push_front(it);
@@ -402,6 +432,9 @@
     note($sformatf("links report up to frame %0d after the reset", highest));
     wait_frame_done(first + 3, 20000);
     wait_ticket(ticket, 100);
+    if (tag_edge.exists(201))
+      note($sformatf("the request offered from edge %0d after a reset ending at edge %0d was taken at edge %0d",
+                     latest_exit() + 3, latest_exit(), tag_edge[201]));
     wait_queues_empty(1000);
 
     // two minimum resets one edge apart
