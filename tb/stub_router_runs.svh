@@ -302,13 +302,13 @@
     err_low_required = 1;
     for (int i = 0; i < 3; i++) push_light_frame(frame_add(first, i), 8, 3, 8'hFF, FATE_MUST);
 
-    // links 0-3 run a frame ahead of links 4-7; rx0 carries a table write that the reset will cut
+    // even links run a frame ahead of odd links; rx0 carries a table write that the reset will cut
     key = table_address(2, link_modules[2][1]);
     bad_entry = ~table_plan[key];
     for (int f = 1; f <= 4; f++) begin
       for (int l = 0; l < LINKS; l++) begin
         for (int i = 0; i < 8; i++) begin
-          push_stub(l, new_stub(l, f, rand_below(BINS), MASK_SOME, FATE_MUST), 0, (l < 4) ? 2 : 9, 0);
+          push_stub(l, new_stub(l, f, rand_below(BINS), MASK_SOME, FATE_MUST), 0, (l % 2 == 0) ? 2 : 9, 0);
           if (l == 0 && f == 2 && i == 3) begin
             rx_item_t it;
             push_plain_config(header_word(OP_TABLE_WRITE, key));
@@ -405,7 +405,10 @@
     err_low_required = 1;
 
     for (int p = 0; p < PORTS; p++) ready_mode[p] = READY_RANDOM;
-    for (int i = 0; i < 4; i++) push_light_frame(first + i, 10, 3, 8'hFF, FATE_MUST);
+    for (int i = 0; i < 4; i++) begin
+      push_light_frame(first + i, 10, 9, 8'h55, FATE_MUST);
+      push_light_frame(first + i, 10, 2, 8'hAA, FATE_MUST);
+    end
     while (!(in_readout[first & 1] || in_readout[2 + (first & 1)] || in_readout[4 + (first & 1)])) step();
     note("minimum reset in the readout of the first frame");
     reset_pattern.push_back(0);
@@ -487,9 +490,15 @@
     push_light_frame(11, 6, 5, 8'hDF, FATE_MUST);
     push_marker(6, 11, COUNT_FREE, 0);
     expected_error |= ERROR_PROTOCOL;
-    config_write(REG_TIMEOUT, 65535);
     push_light_frame(12, 6, 5, 8'hFF, FATE_MUST);
-    wait_frame_done(12, 20000);
+
+    // every link skips its marker for frame 13
+    for (int l = 0; l < LINKS; l++) begin
+      for (int i = 0; i < 3; i++) push_stub(l, new_stub(l, 13, rand_below(BINS), MASK_SOME, FATE_MUST), 0, 5, 0);
+    end
+    config_write(REG_TIMEOUT, 65535);
+    for (int l = 0; l < LINKS; l++) push_marker(l, 14, COUNT_NONE, 0);
+    wait_frame_done(14, 20000);
     wait_queues_empty(1000);
     expect_register(REG_ERROR, ERROR_TIMEOUT | ERROR_PROTOCOL);
     if (err !== 1'b1) fail("err is low with error causes set");
@@ -501,10 +510,14 @@
       lo[l] = 0;
       hi[l] = 0;
     end
-    lo[3] = 8;
-    hi[3] = 8;
-    lo[5] = 1;
-    hi[5] = 1;
+    for (int l = 0; l < LINKS; l++) begin
+      lo[l] = 1;
+      hi[l] = 1;
+    end
+    lo[3] = 9;
+    hi[3] = 9;
+    lo[5] = 2;
+    hi[5] = 2;
     check_counters(lo, hi);
   endtask
 
@@ -679,6 +692,8 @@
     int t;
     int split;
     logic [63:0] entry;
+    int walking [8];
+    walking = '{0, 1, 2, 4, 8, 16, 32, 63};
     first = 3000;
     power_up(4);
     wait_reset_done();
@@ -746,10 +761,19 @@
     apply_boundaries(0, 6143, 5120, 11263, 10240, 16383);
     expect_register(REG_ERROR, 0);
 
-    // tables, every entry read back
+    // tables, every entry read back; modules 0, 1, 2, 4, 8, 16, 32 and 63 of every link tell each address bit
     plan_tables();
     for (int l = 0; l < LINKS; l++) begin
+      foreach (walking[i]) begin
+        bit planned;
+        planned = 0;
+        foreach (link_modules[l][j]) if (link_modules[l][j] == walking[i]) planned = 1;
+        if (!planned) config_table_write(l, walking[i], random_entry(rand_below(16384), 1, 511, 0));
+      end
+    end
+    for (int l = 0; l < LINKS; l++) begin
       foreach (link_modules[l][i]) t = config_table_read(l, link_modules[l][i]);
+      foreach (walking[i]) t = config_table_read(l, walking[i]);
     end
     wait_replies(8000);
 
@@ -782,6 +806,12 @@
     // boundary sets with stubs on every boundary
     sync_links(first);
     settle();
+    for (int l = 0; l < LINKS; l++) begin
+      foreach (walking[i]) begin
+        push_stub(l, make_stub(l, first, local_stub(walking[i], ((first & 7) << 3) | rand_below(BINS), rand_below(256),
+                                                    rand_below(32), rand_below(128)), FATE_MUST, COUNT_NONE), 0, 2, 0);
+      end
+    end
     boundary_frame(first, 0);
     apply_boundaries(0, 7999, 8000, 8000, 8001, 16383);
     boundary_frame(first + 1, 0);
@@ -804,8 +834,14 @@
     wait_edges(4);
     err_low_required = 1;
 
-    // protocol errors on links 4 to 7
+    // protocol errors: a reserved word on every link, configuration words on rx5, a stub of the wrong frame
+    // on rx6 and a repeated marker on rx7
     err_low_required = 0;
+    begin
+      int reserved [8];
+      reserved = '{0, 4, 5, 6, 7, 9, 12, 15};
+      for (int l = 0; l < LINKS; l++) push_word(l, {4'(reserved[l]), 28'h0000005}, 1, COUNT_FREE);
+    end
     push_word(4, 32'h0000_0005, 1, COUNT_FREE);
     push_word(4, 32'h9000_0000, 1, COUNT_FREE);
     push_word(5, header_word(OP_REGISTER_WRITE, REG_LINK_EN), 1, COUNT_FREE);
@@ -884,7 +920,7 @@
     int bin_list [$];
     first = 40;
     power_up(4);
-    start_run(first, RESET_TIMEOUT);
+    start_run(first, 200);
     settle();
     err_low_required = 1;
     repeat (20) begin masks.push_back(1); bin_list.push_back(0); end
@@ -905,6 +941,7 @@
     repeat (300) begin masks.push_back(4); bin_list.push_back(5); end
     shuffle(masks, bin_list);
     push_dealt(first + 2, masks, bin_list);
+    config_write(REG_TIMEOUT, 65535);
     push_light_frame(first + 3, 4, 3, 8'hFF, FATE_MUST);
     wait_frame_done(first + 3, 20000);
     wait_queues_empty(1000);
