@@ -61,7 +61,7 @@ proc report_placed_timing {file} {
 
   # worst paths by unit
   set units {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $::report_slack] {
     set slack [get_property $path_end slack]
     set key "[timing_unit [get_property $path_end startpoint]] -> [timing_unit [get_property $path_end endpoint]]"
     if {![dict exists $units $key]} {
@@ -70,7 +70,7 @@ proc report_placed_timing {file} {
     lassign [dict get $units $key] count worst_slack total
     dict set units $key [list [incr count] [expr {min($worst_slack, $slack)}] [expr {$total + $slack}]]
   }
-  puts $report "\nfailing endpoints by unit (start -> end): count, worst ps, total ps"
+  puts $report "\nendpoints under $::report_slack ps of slack by unit (start -> end): count, worst ps, total ps"
   foreach key [lsort -real -index {1 1} [lmap {key value} $units {list $key $value}]] {
     lassign $key name values
     puts $report [format "%5d %8.1f %10.1f  %s" {*}$values $name]

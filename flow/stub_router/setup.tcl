@@ -90,6 +90,7 @@ set top_routing_layer M7
 set place_density 0.62
 set setup_margin 0
 set max_displacement {100 20}
+set report_slack 50
 
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
