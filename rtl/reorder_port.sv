@@ -243,6 +243,12 @@ module reorder_port
   assign issue_reply = (phase == PHASE_REPLY) & reply_held & issue_ok;
   assign reply_end = issue_reply & reply_hold_last;
 
+  // the reply phase holds in the next cycle; reply_ready is derived from this
+  // rather than from the full phase decode, which waits on the read cursor
+  logic reply_stays;
+
+  assign reply_stays = REPLIES & ((phase == PHASE_IDLE) & reply_pending | (phase == PHASE_REPLY) & ~reply_end);
+
   // phase
   phase_t phase_next;
 
@@ -286,7 +292,7 @@ module reorder_port
       start_pending <= (start_pending | readout_start) & ~begin_frame;
       read_done <= last_read | empty_frame;
       reply_held <= reply_take | reply_held & ~issue_reply;
-      reply_ready <= REPLIES & (phase_next == PHASE_REPLY) & ~reply_take & ~(reply_held & ~issue_reply) & ~reply_end;
+      reply_ready <= reply_stays & ~reply_take & ~(reply_held & ~issue_reply);
     end
   end
 
