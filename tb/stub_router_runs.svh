@@ -22,6 +22,19 @@
       end
     end
     if (!any) return -1;
+    begin
+      string firsts;
+      firsts = "";
+      for (int l = 0; l < LINKS; l++) begin
+        foreach (rx_queue[l][i]) begin
+          if (rx_queue[l][i].kind == KIND_MARKER) begin
+            firsts = {firsts, $sformatf(" %0d", rx_queue[l][i].frame)};
+            break;
+          end
+        end
+      end
+      note($sformatf("first markers after the reset:%s", firsts));
+    end
     for (int l = 0; l < LINKS; l++) begin
       bit reported;
       reported = 0;
@@ -148,6 +161,14 @@
     wait_frame_done(first + 2, 8000);
     mixed = burst_rate(first + 2, 2, TAG_BURST, written, span);
     note($sformatf("port 2 wrote %0.4f stubs per cycle with the other sectors busy", mixed));
+
+    // overlap stubs whose sector-1 copies leave long before their sector-2 copies
+    for (int l = 0; l < LINKS; l++) begin
+      for (int j = 0; j < 12; j++) push_stub(l, new_stub(l, first + 3, (l * 12 + j) % BINS, (j % 3 == 2) ? 4 : 6, FATE_MUST), 0, 2, 0);
+      push_marker(l, first + 3, COUNT_NONE, 0);
+    end
+    push_light_frame(first + 4, 6, 3, 8'hFF, FATE_MUST);
+    wait_frame_done(first + 4, 8000);
     check_counters_plain();
   endtask
 
@@ -308,7 +329,7 @@
     for (int f = 1; f <= 4; f++) begin
       for (int l = 0; l < LINKS; l++) begin
         for (int i = 0; i < 8; i++) begin
-          push_stub(l, new_stub(l, f, rand_below(BINS), MASK_SOME, FATE_MUST), 0, (l % 2 == 0) ? 2 : 9, 0);
+          push_stub(l, new_stub(l, f, rand_below(BINS), MASK_SOME, FATE_MUST), 0, (l % 2 == 0) ? 2 : 30, 0);
           if (l == 0 && f == 2 && i == 3) begin
             rx_item_t it;
             push_plain_config(header_word(OP_TABLE_WRITE, key));
@@ -409,7 +430,8 @@
       push_light_frame(first + i, 10, 9, 8'h55, FATE_MUST);
       push_light_frame(first + i, 10, 2, 8'hAA, FATE_MUST);
     end
-    while (!(in_readout[first & 1] || in_readout[2 + (first & 1)] || in_readout[4 + (first & 1)])) step();
+    while (!(readout_stubs[first & 1] >= 5 && readout_stubs[2 + (first & 1)] >= 5 && readout_stubs[4 + (first & 1)] >= 5))
+      step();
     note("minimum reset in the readout of the first frame");
     reset_pattern.push_back(0);
     reset_pattern.push_back(1);
@@ -834,9 +856,14 @@
     wait_edges(4);
     err_low_required = 1;
 
-    // protocol errors: a reserved word on every link, configuration words on rx5, a stub of the wrong frame
-    // on rx6 and a repeated marker on rx7
+    // protocol errors: a reserved word on rx0 alone, then on every link, configuration words on rx5, a stub
+    // of the wrong frame on rx6 and a repeated marker on rx7
     err_low_required = 0;
+    push_word(0, 32'hF000_0000, 1, COUNT_FREE);
+    expected_error |= ERROR_PROTOCOL;
+    expect_register(REG_ERROR, ERROR_PROTOCOL);
+    config_write(REG_ERROR, ERROR_PROTOCOL);
+    expect_register(REG_ERROR, 0);
     begin
       int reserved [8];
       reserved = '{0, 4, 5, 6, 7, 9, 12, 15};
