@@ -22,15 +22,23 @@ RUN := scripts/run_stage.sh $(LOGS)
 STAMP := scripts/stamp.sh
 TOOLS := "openroad=$(shell openroad -version 2>/dev/null)" "yosys=$(shell yosys -V 2>/dev/null)"
 
-COMMON := $(DESIGN_DIR)/setup.tcl flow/lib/load.tcl
-SYNTH_INPUTS := flow/lib/synth.tcl $(DESIGN_DIR)/setup.tcl $(RTL_FILES)
-FLOORPLAN_INPUTS := $(COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl $(DESIGN_DIR)/floorplan.tcl $(DESIGN_DIR)/pins.tcl
-POWER_INPUTS := $(COMMON) flow/lib/power.tcl $(DESIGN_DIR)/power.tcl
-GLOBAL_PLACE_INPUTS := $(COMMON) flow/lib/global_place.tcl constraints/func.sdc
-SCAN_INPUTS := $(COMMON) flow/lib/scan_stitch.tcl flow/lib/scan.tcl
-REPAIR_INPUTS := $(COMMON) flow/lib/repair.tcl constraints/func.sdc
-PLACE_INPUTS := $(COMMON) flow/lib/detail_place.tcl flow/lib/report.tcl constraints/func.sdc
-CLOCK_INPUTS := $(COMMON) flow/lib/clock.tcl $(DESIGN_DIR)/clock.tcl constraints/func.sdc
+# each stage hashes the setup paragraphs it reads, by label, with the unlabelled ones shared by all
+setup_hash = $(shell awk 'BEGIN { RS = "" } !/^#/ || /^# ($(1))/' $(DESIGN_DIR)/setup.tcl | sha256sum | cut -c1-16)
+SYNTH_SETUP := $(call setup_hash,kit views|synthesis)
+FLOORPLAN_SETUP := $(call setup_hash,kit views|timing views|floorplan|pins|scan)
+POWER_SETUP := $(call setup_hash,kit views|timing views|power grid)
+PLACE_SETUP := $(call setup_hash,kit views|timing views|routing|placement)
+SCAN_SETUP := $(call setup_hash,kit views|timing views|scan)
+CLOCK_SETUP := $(call setup_hash,kit views|timing views|routing|placement|clock tree)
+
+SYNTH_INPUTS := flow/lib/synth.tcl $(RTL_FILES)
+FLOORPLAN_INPUTS := flow/lib/load.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl $(DESIGN_DIR)/floorplan.tcl $(DESIGN_DIR)/pins.tcl
+POWER_INPUTS := flow/lib/load.tcl flow/lib/power.tcl $(DESIGN_DIR)/power.tcl
+GLOBAL_PLACE_INPUTS := flow/lib/load.tcl flow/lib/global_place.tcl constraints/func.sdc
+SCAN_INPUTS := flow/lib/load.tcl flow/lib/scan_stitch.tcl flow/lib/scan.tcl
+REPAIR_INPUTS := flow/lib/load.tcl flow/lib/repair.tcl constraints/func.sdc
+PLACE_INPUTS := flow/lib/load.tcl flow/lib/detail_place.tcl flow/lib/report.tcl constraints/func.sdc
+CLOCK_INPUTS := flow/lib/load.tcl flow/lib/clock.tcl $(DESIGN_DIR)/clock.tcl constraints/func.sdc
 
 .PHONY: help synth floorplan place clock ci-flow check-flow check-targets test-check-flow test-check-targets early clean-flow FORCE
 
@@ -52,15 +60,23 @@ ci-flow: check-flow check-targets test-check-flow test-check-targets
 
 # content stamps of each stage's sources and settings
 $(FLOW_DIR)/1_synth.inputs: INPUTS = $(SYNTH_INPUTS)
+$(FLOW_DIR)/1_synth.inputs: SETUP = $(SYNTH_SETUP)
 $(FLOW_DIR)/2_floorplan.inputs: INPUTS = $(FLOORPLAN_INPUTS)
+$(FLOW_DIR)/2_floorplan.inputs: SETUP = $(FLOORPLAN_SETUP)
 $(FLOW_DIR)/2_power.inputs: INPUTS = $(POWER_INPUTS)
+$(FLOW_DIR)/2_power.inputs: SETUP = $(POWER_SETUP)
 $(FLOW_DIR)/3_global_place.inputs: INPUTS = $(GLOBAL_PLACE_INPUTS)
+$(FLOW_DIR)/3_global_place.inputs: SETUP = $(PLACE_SETUP)
 $(FLOW_DIR)/3_scan.inputs: INPUTS = $(SCAN_INPUTS)
+$(FLOW_DIR)/3_scan.inputs: SETUP = $(SCAN_SETUP)
 $(FLOW_DIR)/3_repair.inputs: INPUTS = $(REPAIR_INPUTS)
+$(FLOW_DIR)/3_repair.inputs: SETUP = $(PLACE_SETUP)
 $(FLOW_DIR)/3_place.inputs: INPUTS = $(PLACE_INPUTS)
+$(FLOW_DIR)/3_place.inputs: SETUP = $(PLACE_SETUP)
 $(FLOW_DIR)/4_clock.inputs: INPUTS = $(CLOCK_INPUTS)
+$(FLOW_DIR)/4_clock.inputs: SETUP = $(CLOCK_SETUP)
 $(FLOW_DIR)/%.inputs: FORCE
-	@$(STAMP) $@ $(TOOLS) "pipelines=$(PIPELINES)" "rtl=$(RTL_FILES)" -- $(INPUTS)
+	@$(STAMP) $@ $(TOOLS) "pipelines=$(PIPELINES)" "rtl=$(RTL_FILES)" "setup=$(SETUP)" -- $(INPUTS)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
 	@test -n "$(RTL_FILES)" || { echo "no rtl: design.json lists no files, give RTL_FILES"; exit 1; }
@@ -118,3 +134,8 @@ early: $(FLOW_DIR)/3_scan.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.inputs $(FLOW_DIR)/1_synth.v $(LOGS)
+
+# protocol models, outside CI (needs rumur)
+.PHONY: model
+model:
+	$(MAKE) -f model/murphi/Makefile model

@@ -188,6 +188,11 @@ In run, a marker m is handled by its distance from e:
   passes and e becomes m + 1. Each substitute marker is counted and sets the timeout cause of ``err``.
 - m < e: a protocol error. The marker is dropped.
 
+A link that skips frames must send the marker of its new frame before any stub of that frame. Stubs sent before
+that marker are taken as frame e. They are dropped as protocol errors, except after a skip of a multiple of eight
+frames, where their frame bits match e and they are admitted into frame e. The substitute markers of the skip still
+set ``err`` in that case.
+
 In skip, a marker m rejoins the link when it shows that the link's next frame is e or later:
 
 - m + 1 = e: the link goes to run. The marker itself is dropped, because frame m was closed by a substitute.
@@ -226,7 +231,8 @@ when the frame timeout has counted from the end of reset, whichever comes first.
 by then, the window opens at the first report. A link that reports a number below M runs with e below F, and its
 items are dropped as below the window until it reaches F. Reports that arrive after the window has opened are not
 counted toward M. In the first cycle of the open window every link realigns: a link in sync, or one whose e lies
-above F because its report raced the opening, goes to skip with e = F.
+above F because its report raced the opening, goes to skip with e = F, and a link in off takes e = F, so that a
+link disabled before the window opened still supplies the marker of F.
 
 Configuration words pass from link 0 to config_decoder in every link state, so a packet can always disable a
 silent link. After reset config_decoder discards continuation words until a header arrives, because the sender may
