@@ -877,7 +877,7 @@
       int f;
       int id;
       f = first + 5;
-      id = make_stub(6, f, local_stub(link_modules[6][0], (((f ^ 2) & 7) << 3) | 3, 10, 3, 5), FATE_MAY, COUNT_FREE);
+      id = make_stub(6, f, local_stub(link_modules[6][0], (((f ^ 2) & 7) << 3) | 3, 10, 3, 5), FATE_DROP, COUNT_FREE);
       push_stub(6, id, 0, 2, 0);
       push_marker(7, first + 4, COUNT_FREE, 0);
       push_light_frame(f, 4, 3, 8'hFF, FATE_MUST);
