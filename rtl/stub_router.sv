@@ -1,7 +1,7 @@
 module stub_router
   import stub_router_pkg::*;
 #(
-  parameter int PIPELINES = 4
+  parameter int PIPELINES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
