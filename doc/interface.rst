@@ -68,7 +68,7 @@ address  name       width after reset       description
 0x00     error      4     0                 error causes, see below. A write clears each bit written as 1
 0x01     link_en    8     0xFF              link enable mask, bit N for rxN
 0x02     timeout    16    1024              frame timeout in cycles. Zero is refused
-0x03     window     12    0                 read only: F, the oldest open frame
+0x03     window     12    0                 read only: F, the oldest open frame, 0 until the window opens
 0x04     lo0        14    0                 sector 0 lower boundary
 0x05     hi0        14    6143              sector 0 upper boundary
 0x06     lo1        14    5120              sector 1 lower boundary
@@ -76,15 +76,19 @@ address  name       width after reset       description
 0x08     lo2        14    10240             sector 2 lower boundary
 0x09     hi2        14    16383             sector 2 upper boundary
 0x10+N   accepted   16    0                 read only: stubs of link N admitted into the pipeline
-0x18+N   dropped    16    0                 read only: stubs and markers of link N dropped
-0x20+N   substitute 16    0                 read only: substitute markers supplied for link N
+0x18+N   dropped    16    0                 read only: stubs and markers of link N dropped by link_input or
+                                                link_merge (other control words and stubs in no sector are not
+                                                counted here)
+0x20+N   substitute 16    0                 read only: substitute markers supplied for link N, those of a
+                                                disabled link included
 0x28+P   written    16    0                 read only: stubs written into the reorder buffer of port P
 0x30+P   full       16    0                 read only: stubs of port P dropped by a full bin
 0x38     nosector   16    0                 read only: stubs in no sector, all pipelines
 ======== ========== ===== ================= ==============================================================
 
 A read of any other address returns 0, and a write to a read-only or unknown address has no effect. Both set the
-configuration cause. Unused high bits read as 0.
+configuration cause. Unused high bits read as 0. A register write takes effect within 16 cycles of the transfer of
+its continuation word, and a read in a later packet returns the value written.
 
 Error causes (register 0x00):
 
@@ -132,6 +136,8 @@ a reply and a readout on tx0      when port 0 is between frames the reply goes f
                                   a readout.
 two configuration packets         served one at a time. The second header holds link 0 until the reply of
                                   the first is queued.
+a header inside a packet          the incomplete packet is abandoned with a configuration error, and the
+                                  header starts a new packet.
 a counter read and an increment   the value is the counter at some cycle between the header and the reply.
 an error set and an error clear   the set wins.
 a disabled link and its items     items already admitted are delivered. Later items are dropped and counted.
