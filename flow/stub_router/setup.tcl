@@ -95,7 +95,9 @@ set report_slack 50
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set hold_margin 10
+set hold_margin 5
+set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}
+set hold_buffer_percent 40
 
 # scan
 set scan_chains 8
