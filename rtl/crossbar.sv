@@ -31,7 +31,8 @@ module crossbar
     logic [OUTPUTS-1:0] request;
     logic [OUTPUTS-1:0] priority_mask;
     logic [OUTPUTS-1:0] masked;
-    logic [OUTPUTS-1:0] candidates;
+    logic [OUTPUTS-1:0] masked_first;
+    logic [OUTPUTS-1:0] request_first;
     logic [OUTPUTS-1:0] grant;
 
     always_comb begin
@@ -41,10 +42,11 @@ module crossbar
     end
 
     // round robin: the lowest request at or above the pointer, else the
-    // lowest of all
+    // lowest of all; both are found in parallel to shorten the grant path
     assign masked = request & priority_mask;
-    assign candidates = (masked != '0) ? masked : request;
-    assign grant = candidates & ~(candidates - 1'b1);
+    assign masked_first = masked & ~(masked - 1'b1);
+    assign request_first = request & ~(request - 1'b1);
+    assign grant = (masked != '0) ? masked_first : request_first;
     assign port_grant[p] = grant;
 
     always_ff @(posedge clk) begin
