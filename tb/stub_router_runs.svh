@@ -89,14 +89,17 @@
     check_counters_plain();
   endtask
 
-  // burst: every link sends sector-0 stubs of one frame as fast as it may, 128 for port 0.
-  // The first write lands 10 edges after the first stub transfer t0 (Pipeline and latency), and the last write
-  // lands 3 edges before the first readout word is taken at T (completion, readout address and output register
-  // follow the last marker, which leaves its FIFO the cycle after the last stub). The writes span T - t0 - 12
-  // edges, so the rate is the trailer's stub count over that span. A second marker behind the last stub of a
-  // pipeline would add an edge and only lower the figure.
+  // burst: sector-0 stubs of one frame, 128 for port 0, sent as fast as the links may.
+  // The first stub transferred at t0 is granted at t0 + 8 and written at t0 + 10 (Pipeline and latency). From
+  // then on the port must write in every cycle in which a stub waits at a FIFO head. A marker leaves its FIFO
+  // the cycle after it reaches the head, without a grant, so a marker that is the only item left at the heads
+  // takes one cycle, and the first readout word is taken 4 edges after the last marker leaves. rx6 and rx7,
+  // which share a pipeline whatever PIPELINES is, send the longest runs and end together, so the cycles
+  // after their last stubs hold exactly their two markers. rx4 and rx5 send their markers before the burst and
+  // rx0 to rx3 end long before rx6 and rx7, so their markers pass while stubs of rx6 and rx7 still wait.
+  // The port's writes then span T - t0 - 13 edges, T being the edge of the first readout word.
 
-  function automatic real burst_rate(int frame, int port, int tag, output int written, output int span);
+  function automatic real burst_rate(int frame, int port, int tag, int markers, output int written, output int span);
     int start;
     start = -1;
     foreach (stubs[id]) begin
@@ -105,7 +108,7 @@
         start = stubs[id].transfer_edge;
     end
     written = trailer_written.exists(frame * 8 + port) ? trailer_written[frame * 8 + port] : 0;
-    span = first_word_edge.exists(frame * 8 + port) ? first_word_edge[frame * 8 + port] - start - 12 : 0;
+    span = first_word_edge.exists(frame * 8 + port) ? first_word_edge[frame * 8 + port] - start - 11 - markers : 0;
     note($sformatf("burst of frame %0d on port %0d: first stub at edge %0d, first readout word at edge %0d, %0d writes in %0d edges",
                    frame, port, start, first_word_edge.exists(frame * 8 + port) ? first_word_edge[frame * 8 + port] : -1,
                    written, span));
@@ -123,13 +126,19 @@
     settle();
     err_low_required = 1;
 
-    // measured burst, alone in its frame; even links send 24 stubs and odd links 8, so that the odd links'
-    // markers pass early and one marker trails the last stub in each pipeline
+    // measured burst, alone in its frame
+    push_marker(4, first, COUNT_NONE, 0);
+    push_marker(5, first, COUNT_NONE, 0);
+    wait_queues_empty(200);
+    wait_edges(30);
     begin
+      int counts [LINKS];
       int sent;
+      counts = '{12, 12, 12, 12, 0, 0, 40, 40};
       sent = 0;
       for (int l = 0; l < LINKS; l++) begin
-        for (int i = 0; i < ((l % 2 == 0) ? 24 : 8); i++) begin
+        if (counts[l] == 0) continue;
+        for (int i = 0; i < counts[l]; i++) begin
           push_stub(l, new_stub(l, first, sent % BINS, 1, FATE_MUST), 0, 2, TAG_BURST);
           sent++;
         end
@@ -137,9 +146,10 @@
       end
     end
     wait_frame_done(first, 8000);
-    figure_write_rate = burst_rate(first, 0, TAG_BURST, written, span);
+    figure_write_rate = burst_rate(first, 0, TAG_BURST, 2, written, span);
     show_burst = 1;
     if (written != 128) fail($sformatf("port 0 wrote %0d stubs of the burst, expected 128", written));
+    if (span < written) fail($sformatf("bench: %0d writes in %0d edges, so the markers of rx6 and rx7 did not end the burst", written, span));
 
     // overlap burst for ports 3 and 5
     for (int l = 0; l < LINKS; l++) begin
@@ -159,7 +169,7 @@
       push_marker(l, first + 2, COUNT_NONE, 0);
     end
     wait_frame_done(first + 2, 8000);
-    mixed = burst_rate(first + 2, 2, TAG_BURST, written, span);
+    mixed = burst_rate(first + 2, 2, TAG_BURST, 1, written, span);
     note($sformatf("port 2 wrote %0.4f stubs per cycle with the other sectors busy", mixed));
 
     // overlap stubs whose sector-1 copies leave long before their sector-2 copies
