@@ -283,7 +283,7 @@ module link_input
   logic        timer_done_next;
 
   assign held = request_valid & ~take | active & is_config & is_header & ~header_allowed;
-  assign timer_clear = relation_fresh & (~timer_active | step);
+  assign timer_clear = relation_fresh & (~timer_active | step | timer_catch_up);
   assign timer_count = relation_fresh & ~timer_clear & ~timer_done & ~held;
   assign timer_reached = timer >= timeout;
   assign timer_reached_next = {1'b0, timer} + 17'd1 >= {1'b0, timeout};
