@@ -58,6 +58,21 @@
     return highest;
   endfunction
 
+  // earliest edge at which a port of the frame's slot took a word of that frame
+  function automatic int first_readout(int frame);
+    int earliest;
+    earliest = -1;
+    for (int p = frame & 1; p < PORTS; p += 2) begin
+      if (first_word_edge.exists(frame * 8 + p) && (earliest < 0 || first_word_edge[frame * 8 + p] < earliest))
+        earliest = first_word_edge[frame * 8 + p];
+    end
+    return earliest;
+  endfunction
+
+  function automatic void tag_last(int l, int tag);
+    rx_queue[l][rx_queue[l].size() - 1].tag = tag;
+  endfunction
+
   task automatic settle();
 
     wait_queues_empty(8000);
@@ -412,6 +427,60 @@
     wait_frame_done(6, 4000);
     wait_queues_empty(1000);
     check_counters_plain();
+
+    // rx1 lags a frame at the reset and then falls silent: the window opens at 101 with rx1 at e = 100. Its
+    // timer moves e to F after one timeout and closes frame 101 with a substitute marker after a second one,
+    // and then closes 102 and 103 in the same way.
+    pulse_reset(2);
+    begin
+      int reported;
+      int opened;
+      int seen;
+      int lo [LINKS];
+      int hi [LINKS];
+      push_marker(1, 99, COUNT_FREE, 0);
+      tag_last(1, 301);
+      for (int l = 0; l < LINKS; l++) begin
+        if (l == 1) continue;
+        push_marker(l, 100, COUNT_FREE, 0);
+        tag_last(l, 300 + l);
+      end
+      ticket = config_read(REG_WINDOW, CHECK_EXACT, 101, 101);
+      rx_queue[0][rx_queue[0].size() - 1].gap = 40;
+      set_start_frame(101);
+      for (int f = 101; f <= 103; f++) push_light_frame(f, 6, 3, 8'hFD, FATE_MUST);
+      err_low_required = 0;
+      expected_error |= ERROR_TIMEOUT;
+      reported = 0;
+      for (int l = 0; l < LINKS; l++) begin
+        wait_tag(300 + l, 200);
+        if (tag_edge.exists(300 + l) && tag_edge[300 + l] > reported) reported = tag_edge[300 + l];
+      end
+      wait_frame_done(101, 2 * RESET_TIMEOUT + 400);
+      seen = first_readout(101);
+      note($sformatf("rx1 silent at e = 100: reports ended at edge %0d, frame 101 read out from edge %0d", reported, seen));
+      if (seen >= 0 && seen < reported + 2 * RESET_TIMEOUT)
+        fail("frame 101 completed before rx1 had timed out once below F and once at F");
+      if (seen > reported + 2 * RESET_TIMEOUT + 300)
+        fail("frame 101 did not complete soon after rx1 timed out once below F and once at F");
+      opened = edge_count;
+      wait_frame_done(103, 2 * RESET_TIMEOUT + 600);
+      note($sformatf("frames 102 and 103 completed %0d edges after frame 101", edge_count - opened));
+
+      // rx1 rejoins at its marker for 103 and sends frame 104 with the others
+      config_write(REG_TIMEOUT, 65535);
+      push_marker(1, 103, COUNT_FREE, 0);
+      push_light_frame(104, 6, 3, 8'hFF, FATE_MUST);
+      wait_frame_done(104, 2000);
+      wait_queues_empty(1000);
+      for (int l = 0; l < LINKS; l++) begin
+        lo[l] = 0;
+        hi[l] = 0;
+      end
+      lo[1] = 3;
+      hi[1] = 3;
+      check_counters(lo, hi);
+    end
   endtask
 
   // minimum resets: at power-up from any state, in mid-traffic, and two in a row
@@ -551,6 +620,46 @@
     lo[5] = 2;
     hi[5] = 2;
     check_counters(lo, hi);
+
+    // a skip of exactly eight frames: rx0 sends marker 10, a stub with frame bits 3 and then marker 19. The
+    // stub is taken as frame 11 and admitted there, and the substitute markers for 11 to 18 set the timeout
+    // cause before frame 11 is read out.
+    pulse_reset(2);
+    for (int l = 0; l < LINKS; l++) push_marker(l, 9, COUNT_FREE, 0);
+    set_start_frame(10);
+    err_low_required = 1;
+    push_light_frame(10, 4, 3, 8'hFF, FATE_MUST);
+    begin
+      int skipped;
+      int raised;
+      skipped = new_stub(0, 11, rand_below(BINS), MASK_SOME, FATE_MUST);
+      push_stub(0, skipped, 0, 2, 0);
+      push_marker(0, 19, COUNT_NONE, 0);
+      for (int f = 11; f <= 19; f++) push_light_frame(f, 4, 3, 8'hFE, FATE_MUST);
+      push_light_frame(20, 4, 3, 8'hFF, FATE_MUST);
+      err_low_required = 0;
+      expected_error |= ERROR_TIMEOUT;
+      raised = -1;
+      while (!frame_done(11)) begin
+        step();
+        if (out_err && raised < 0) raised = edge_count;
+        if (edge_count > watchdog_limit - 10) break;
+      end
+      note($sformatf("skip of eight frames on rx0: err rose at edge %0d, frame 11 read out from edge %0d", raised,
+                     first_readout(11)));
+      if (stubs[skipped].obs_ports == 0) fail("the stub sent ahead of marker 19 was not read out in frame 11");
+      if (raised < 0 || raised >= first_readout(11)) fail("err did not rise before frame 11 was read out");
+    end
+    wait_frame_done(20, 8000);
+    wait_queues_empty(1000);
+    expect_register(REG_ERROR, ERROR_TIMEOUT);
+    for (int l = 0; l < LINKS; l++) begin
+      lo[l] = 0;
+      hi[l] = 0;
+    end
+    lo[0] = 8;
+    hi[0] = 8;
+    check_counters(lo, hi);
   endtask
 
   // disable: a silent link is disabled and err cleared, a busy link is disabled in a burst and enabled again
@@ -656,6 +765,39 @@
     lo[6] = 2;
     hi[6] = 40;
     hi[2] = 40;
+    check_counters(lo, hi);
+
+    // rx1 reports 101 and is disabled before the window opens, then the others report 100. The window opens
+    // at 101 without rx1, which takes e = F in off and supplies the markers of 101 onwards, so frame 101
+    // completes with no timeout and no error.
+    pulse_reset(2);
+    err_low_required = 1;
+    push_marker(1, 101, COUNT_FREE, 0);
+    tag_last(1, 321);
+    wait_tag(321, 200);
+    wait_edges(20);
+    config_write(REG_LINK_EN, 8'hFD);
+    wait_queue_empty(0, 500);
+    wait_edges(DISABLE_EDGES);
+    for (int l = 0; l < LINKS; l++) begin
+      if (l != 1) push_marker(l, 100, COUNT_FREE, 0);
+    end
+    begin
+      int t;
+      t = config_read(REG_WINDOW, CHECK_EXACT, 101, 101);
+      rx_queue[0][rx_queue[0].size() - 1].gap = 40;
+    end
+    set_start_frame(101);
+    for (int f = 101; f <= 102; f++) push_light_frame(f, 6, 3, 8'hFD, FATE_MUST);
+    wait_frame_done(102, RESET_TIMEOUT);
+    wait_queues_empty(1000);
+    wait_edges(50);
+    for (int l = 0; l < LINKS; l++) begin
+      lo[l] = 0;
+      hi[l] = 0;
+    end
+    lo[1] = 4;
+    hi[1] = 4;
     check_counters(lo, hi);
   endtask
 
