@@ -1,0 +1,20 @@
+====
+Runs
+====
+
+Every run that decided something has a record in this folder. Figures are from the run's own reports. Slack is
+at the slow corner (SS) in func mode with 5% derates and 30 ps setup uncertainty; before the clock tree the clock is
+ideal. Area is standard-cell area without macros or taps. Hold, overflow and DRC are given once the stage that
+measures them has run.
+
+===== ================================= =========== ========== ========= ========= ========== ========= ============
+run   design                            stage       WNS (ps)   TNS (ps)  hold (ps) overflow   DRC       area (um2)
+===== ================================= =========== ========== ========= ========= ========== ========= ============
+r01a  PIPELINES = 4                     placement   -3.1       -3.1      not run   not run    not run   9,896
+r01b  PIPELINES = 3                     placement   -3.5       -17.6     not run   not run    not run   8,419
+r01c  PIPELINES = 2                     placement   -2.2       -5.6      not run   not run    not run   6,949
+===== ================================= =========== ========== ========= ========= ========== ========= ============
+
+Records:
+
+- ``r01_pipelines.rst``: trial synthesis and placement at each setting of PIPELINES, which set it to 2.
