@@ -10,7 +10,7 @@ measures them has run.
 ===== ================================= =========== ========== ========= ========= ========== ========= ============
 run   design                            stage       WNS (ps)   TNS (ps)  hold (ps) overflow   DRC       area (um2)
 ===== ================================= =========== ========== ========= ========= ========== ========= ============
-r01a  PIPELINES = 4                     placement   -3.1       -3.1      not run   not run    not run   9,896
+r01a  PIPELINES = 4                     placement   +0.6       0.0       not run   not run    not run   10,745
 r01b  PIPELINES = 3                     placement   -3.5       -17.6     not run   not run    not run   8,419
 r01c  PIPELINES = 2                     placement   -2.2       -5.6      not run   not run    not run   6,949
 ===== ================================= =========== ========== ========= ========= ========== ========= ============

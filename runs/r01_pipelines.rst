@@ -16,16 +16,19 @@ PIPELINES  synth cells flip-flops   placed cells core (um)   utilization      WN
 ========== =========== ============ ============ =========== ================ ========== ===========
 2          43,270      9,426        45,696       112 x 170   53.5%            -2.2       -5.6
 3          52,097      11,436       54,975       120 x 181   53.8%            -3.5       -17.6
-4          68,578      14,065       64,499       128 x 193   53.7%            -3.1       -3.1
+4          68,578      14,065       71,927       128 x 193   53.5%            +0.6       0.0
 ========== =========== ============ ============ =========== ================ ========== ===========
 
-Placed cells exclude taps. The flip-flops of the output buffers (16 entries of about 80 bits per pipeline), the
+The row for 4 is the first synthesis and placement of the full RTL (commit ``5dde6b4``). A later run at 4,
+after the crossbar's round robin was reworked, placed 64,499 cells with a worst slack of -3.1 ps. Placed cells
+exclude taps. The flip-flops of the output buffers (16 entries of about 80 bits per pipeline), the
 transform pipelines and the link inputs are most of the difference between the settings.
 
 Decision
 ========
 
-PIPELINES is set to 2 (commit ``d80bc41``): 45,696 placed cells lie 4,304 below 50,000, against 4,975 above at 3.
+PIPELINES is set to 2 (commit ``d80bc41``): 45,696 placed cells lie 4,304 below 50,000, against 4,975 above at 3
+and at least 14,499 above at 4.
 The clock tree and hold repair will add cells, which moves 2 closer and 3 further away. Every bench run passes at
 2, and the sustained workload keeps 0.2 stubs per link per cycle with no drops (``signoff run ... --only
 lock,design,bench``). The burst figure read 0.9922 at 2, against 1.0 at 4. The burst run measures one trailing
