@@ -13,7 +13,7 @@ module crossbar
   input  logic [OUTPUTS-1:0][61:0]    out_stub,
   output logic [OUTPUTS-1:0][5:0]     out_grant,
 
-  input  logic [5:0]                  readout_start,
+  input  logic [5:0]                  readout_end,
 
   output logic [5:0]                  write_valid,
   output logic [5:0][6:0]             write_address,
@@ -49,11 +49,17 @@ module crossbar
     assign grant = (masked != '0) ? masked_first : request_first;
     assign port_grant[p] = grant;
 
+    // the pointer moves past the winner's pipeline, so that the round robin
+    // is one over pipelines whichever output carries the sector
+    logic [OUTPUTS-1:0] winner_pipeline;
+
+    assign winner_pipeline = grant | (grant & {PIPELINES{2'b01}}) << 1;
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         priority_mask <= '1;
       end else if (request != '0) begin
-        priority_mask <= ~((grant << 1) - 1'b1);
+        priority_mask <= ~((winner_pipeline << 1) - 1'b1);
       end
     end
 
@@ -80,7 +86,7 @@ module crossbar
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         pointer <= '0;
-      end else if (readout_start[p]) begin
+      end else if (readout_end[p]) begin
         pointer <= '0;
       end else begin
         for (int b = 0; b < BINS; b++) begin

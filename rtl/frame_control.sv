@@ -19,7 +19,8 @@ module frame_control
 
   output logic [11:0]                      window_frame,
   output logic                             window_open,
-  output logic [PORTS-1:0]                 readout_start
+  output logic [PORTS-1:0]                 readout_start,
+  output logic [PORTS-1:0]                 readout_end
 );
 
   // reports are counted only while the window is closed
@@ -153,6 +154,7 @@ module frame_control
   assign complete_next = window_open & ~complete & (marker_seen[window_slot] == '1);
   assign done_any = done_seen | read_done;
   assign advance = complete & ((done_any & slot_ports) == slot_ports);
+  assign readout_end = {PORTS{advance}} & slot_ports;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -110,8 +110,9 @@ module reorder_port
     end
   end
 
-  // bin counts follow the crossbar until a readout is started, because the
-  // crossbar clears its pointers one edge after the start
+  // bin counts follow the crossbar pointers and are held from the start of a
+  // readout to its last read, so the first address comes from local registers
+  // in the cycle of the start, and the clear at the window advance is not seen
   phase_t     phase;
   logic       start_pending;
   logic       counts_hold;

@@ -221,6 +221,7 @@ module stub_router
 
   // crossbar and frame control to the ports
   logic [PORTS-1:0]            readout_start;
+  logic [PORTS-1:0]            readout_end;
   logic [PORTS-1:0]            write_valid;
   logic [PORTS-1:0][6:0]       write_address;
   logic [PORTS-1:0][61:0]      write_stub;
@@ -451,7 +452,7 @@ module stub_router
     .out_bin(buffer_bin),
     .out_stub(buffer_stub),
     .out_grant(buffer_grant),
-    .readout_start(readout_start),
+    .readout_end(readout_end),
     .write_valid(write_valid),
     .write_address(write_address),
     .write_stub(write_stub),
@@ -481,7 +482,8 @@ module stub_router
     .read_done(read_done),
     .window_frame(window_frame),
     .window_open(window_open),
-    .readout_start(readout_start)
+    .readout_start(readout_start),
+    .readout_end(readout_end)
   );
 
   // reorder ports; port 0 also carries the configuration replies
