@@ -324,6 +324,37 @@
     wait_edges(60);
     ready_mode[2] = READY_HIGH;
     wait_frame_done(f + 2, 4000);
+
+    // a one-word reply that becomes valid while tx0 holds the last words of a frame must follow its trailer;
+    // tx0 falls with 1 to 4 stubs still to be taken, so that in some frame every read has been issued and
+    // only the trailer waits behind the held words
+    for (int remaining = 1; remaining <= 4; remaining++) begin
+      int even;
+      int total;
+      even = f + 2 * remaining + 2;
+      push_light_frame(even - 1, 4, 4, 8'hFF, FATE_MUST);
+      push_light_frame(even, 8, 4, 8'hFF, FATE_MUST);
+      total = 0;
+      while (!(next_frame[0] == even && in_readout[0] && readout_stubs[0] >= total - remaining)) begin
+        step();
+        total = 0;
+        for (int b = 0; b < BINS; b++) begin
+          if (bin_must.exists((even * 8) * 8 + b)) total += bin_must[(even * 8) * 8 + b];
+        end
+        if (frame_done(even)) begin
+          fail($sformatf("bench: the end of the readout of frame %0d on port 0 was missed", even));
+          break;
+        end
+      end
+      if (total <= remaining) fail($sformatf("bench: frame %0d has only %0d stubs for port 0", even, total));
+      ready_mode[0] = READY_LOW;
+      t = config_read(REG_TIMEOUT, CHECK_MODEL, 0, 0);
+      wait_edges(60);
+      ready_mode[0] = READY_HIGH;
+      wait_ticket(t, 2000);
+      wait_frame_done(even, 4000);
+    end
+    f = f + 8;
     config_write(REG_TIMEOUT, 65535);
     push_light_frame(f + 3, 6, 4, 8'hFF, FATE_MUST);
     wait_frame_done(f + 3, 4000);
