@@ -191,6 +191,27 @@ foreach name {VDD VSS} {
 }
 check {[lsort -unique $supply_layers] eq "M7"} "supply pins are on M7 ([lsort -unique $supply_layers])"
 
+# at least two M5 straps of each supply cross every reorder buffer
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  set straps {}
+  foreach name {VDD VSS} {
+    set count 0
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+        if {[$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax] &&
+            [$wire yMin] <= [$box yMin] + 1000 && [$wire yMax] >= [$box yMax] - 1000} {
+          incr count
+        }
+      }
+    }
+    lappend straps $name $count
+  }
+  check {[dict get $straps VDD] >= 2 && [dict get $straps VSS] >= 2} "M5 straps cross [$inst getName] ($straps)"
+}
+
 # scan: every flop has a scan twin, eight balanced chains from scan_in to scan_out
 set plain {}
 set scan 0

@@ -37,9 +37,14 @@ proc scan_flops {} {
   return $flops
 }
 
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# scan flops as {x y instance}
+proc placed_scan_flops {} {
+  set flops {}
+  foreach inst [scan_flops] {
+    set box [$inst getBBox]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+  return $flops
 }
 
 proc port_net {name} {
@@ -63,19 +68,17 @@ proc connect_pin {inst pin net} {
   $iterm connect $net
 }
 
-# flops of a chain in a boustrophedon over columns of its strip, so a chain starts and ends at the south edge
+# a chain runs up and down the columns of its strip, so it starts and ends at the south edge
 proc chain_order {flops columns} {
-  set xs [lsort -integer [lmap inst $flops {lindex [inst_centre $inst] 0}]]
   set per_column [expr {int(ceil(double([llength $flops]) / $columns))}]
-  set by_x [lsort -integer -command {apply {{a b} {expr {[lindex [inst_centre $a] 0] - [lindex [inst_centre $b] 0]}}}} $flops]
+  set by_x [lsort -integer -index 0 $flops]
   set order {}
   for {set column 0} {$column < $columns} {incr column} {
-    set group [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
-    set sorted [lsort -integer -command {apply {{a b} {expr {[lindex [inst_centre $a] 1] - [lindex [inst_centre $b] 1]}}}} $group]
+    set group [lsort -integer -index 1 [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
     if {$column % 2} {
-      set sorted [lreverse $sorted]
+      set group [lreverse $group]
     }
-    lappend order {*}$sorted
+    lappend order {*}[lmap entry $group {lindex $entry 2}]
   }
   return $order
 }
@@ -115,20 +118,18 @@ proc connect_chain_end {port chain_net} {
       odb::dbNet_destroy $tie
     }
   }
-  set location [inst_centre [[lindex [$chain_net getITerms] 0] getInst]]
   if {[$buffer getPlacementStatus] eq "NONE"} {
-    $buffer setLocation {*}$location
+    $buffer setLocation {*}[[[lindex [$chain_net getITerms] 0] getInst] getLocation]
     $buffer setPlacementStatus PLACED
   }
 }
 
 proc stitch_scan_chains {chains} {
-  set block [ord::get_db_block]
-  set flops [lsort -integer -command {apply {{a b} {expr {[lindex [inst_centre $a] 0] - [lindex [inst_centre $b] 0]}}}} [scan_flops]]
+  set flops [lsort -integer -index 0 [placed_scan_flops]]
   set count [llength $flops]
   set enable [port_net scan_en]
-  foreach inst $flops {
-    connect_pin $inst SE $enable
+  foreach entry $flops {
+    connect_pin [lindex $entry 2] SE $enable
   }
 
   set lengths {}

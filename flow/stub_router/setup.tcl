@@ -27,8 +27,7 @@ proc corner_libs {corner flavours} {
 # synthesis
 set synth_corner SS
 set synth_flavours {LVT SLVT}
-set flop_library [corner_libs SS LVT]
-set flop_library [lsearch -inline $flop_library *SEQ*]
+set flop_library $libraries/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set abc_delay_target 800
 # flops without a scan twin, latches and the asynchronous flop stay out of the netlist
 set synth_dont_use {
@@ -44,18 +43,16 @@ set place_corner SS
 set place_libs [concat [corner_libs SS {LVT SLVT RVT}] $macro_libs]
 set place_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* *_ASAP7_75t_R DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDFL*_ASAP7_75t_*}
 set func_sdc constraints/func.sdc
-set shift_sdc constraints/shift.sdc
 
 # floorplan
 set site asap7sc7p5t
 set core_utilization 0.52
 set aspect_ratio 1.5
 set core_margin 1.08
-set row_height 0.27
-set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 1.08
+# pin-side channels keep room for about five delay cells on every macro input
 set pin_channel 4.32
 set pin_channel_density 40
 set link_column 14.0
