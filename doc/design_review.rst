@@ -4,7 +4,8 @@ Design review
 
 The plan of the stub router was reviewed against its requirements before design work started, by working
 concrete cases through it and recomputing its budgets. A second reading of the plan later added five cases on the
-frame protocol (P1 to P5). Every finding below was fixed in the plan or the specification before the RTL was
+frame protocol (P1 to P5), the protocol models found three more (X1 to X3), and a probe of the testbench found one
+weakness (W1). Every finding but W1 was fixed in the plan or the specification before or while the RTL was
 written. The last column names the testbench run (``+test=NAME``) or the implementation run that covers it.
 
 ========= ============================================================== ======== ============================================================== ==================================
@@ -55,4 +56,17 @@ P4        A reset inside a configuration packet makes its continuation   serious
                                                                                   discarded until a header.
 P5        Disabling a link sets ``err`` again in every frame, so the     minor    Substitute markers of a disabled link set no error.            ``disable``
           flag cannot report faults on the other links.
+X1        The message model: a link that reports a lower frame than the  serious  A link behind F is timed as well. When its timer expires, e    ``reset``
+          others after reset and then falls silent is never timed,                becomes F, and it is timed again there.
+          because its timer runs only at e = F. Every link is held.
+X2        The message model: a link disabled before the window opens     serious  When the window opens, a link in off takes e = F.              ``disable``
+          supplies markers from one past its own report, so frame F
+          never completes.
+X3        The message model: after a skip of exactly eight frames, a     minor    None possible with three frame bits in a stub. The sender      ``silent_link``
+          stub sent ahead of the new marker matches e and is admitted             must send the marker of a new frame first. The substitute
+          into the older frame.                                                   markers of the skip set ``err``.
+W1        A probe of the bench: when every pipeline holds a stub at the  minor    Open. The sustained workload is not affected (0.2 stubs per    no pass or fail test yet
+          head of all three sector FIFOs, the sector left out rotates             link per cycle, no drops). A choice of the left-out sector
+          every cycle, so the sector 1 port writes about 0.70 stubs per           by port demand would remove it.
+          cycle.
 ========= ============================================================== ======== ============================================================== ==================================
