@@ -296,34 +296,41 @@
     ready_mode[0] = READY_HIGH;
     wait_frame_done(f, 4000);
 
-    // an empty frame starts on port 2 while its last stub and trailer of the frame before still wait
+    // an empty frame starts on port 2 while the last one, two or three stubs of the frame before and its
+    // trailer still wait, so that with three the trailer also waits behind the output register and spare entry
     f = f + 1;
-    push_light_frame(f, 6, 4, 8'hFF, FATE_MUST);
-    push_light_frame(f + 1, 6, 4, 8'hFF, FATE_MUST);
-    for (int l = 0; l < LINKS; l++) begin
-      for (int i = 0; i < 4; i++) push_stub(l, new_stub(l, f + 2, rand_below(BINS), 1, FATE_MUST), 0, 4, 0);
-      push_marker(l, f + 2, COUNT_NONE, 0);
-    end
-    begin
-      int total;
-      total = 0;
-      while (total == 0 || !(next_frame[2] == f && readout_stubs[2] >= total - 1)) begin
-        step();
+    for (int left = 1; left <= 3; left++) begin
+      if (left > 1) begin
+        push_light_frame(f + 3, 6, 4, 8'hFF, FATE_MUST);
+        f = f + 4;
+      end
+      push_light_frame(f, 6, 4, 8'hFF, FATE_MUST);
+      push_light_frame(f + 1, 6, 4, 8'hFF, FATE_MUST);
+      for (int l = 0; l < LINKS; l++) begin
+        for (int i = 0; i < 4; i++) push_stub(l, new_stub(l, f + 2, rand_below(BINS), 1, FATE_MUST), 0, 4, 0);
+        push_marker(l, f + 2, COUNT_NONE, 0);
+      end
+      begin
+        int total;
         total = 0;
-        for (int b = 0; b < BINS; b++) begin
-          if (bin_must.exists((f * 8 + 2) * 8 + b)) total += bin_must[(f * 8 + 2) * 8 + b];
-        end
-        if (frame_done(f)) begin
-          fail("bench: the end of the readout on port 2 was missed");
-          break;
+        while (!(next_frame[2] == f && in_readout[2] && readout_stubs[2] >= total - left)) begin
+          step();
+          total = 0;
+          for (int b = 0; b < BINS; b++) begin
+            if (bin_must.exists((f * 8 + 2) * 8 + b)) total += bin_must[(f * 8 + 2) * 8 + b];
+          end
+          if (frame_done(f)) begin
+            fail("bench: the end of the readout on port 2 was missed");
+            break;
+          end
         end
       end
+      ready_mode[2] = READY_LOW;
+      wait_frame_done(f + 1, 4000);
+      wait_edges(60);
+      ready_mode[2] = READY_HIGH;
+      wait_frame_done(f + 2, 4000);
     end
-    ready_mode[2] = READY_LOW;
-    wait_frame_done(f + 1, 4000);
-    wait_edges(60);
-    ready_mode[2] = READY_HIGH;
-    wait_frame_done(f + 2, 4000);
 
     // a one-word reply that becomes valid while tx0 holds the last words of a frame must follow its trailer;
     // tx0 falls with 1 to 4 stubs still to be taken, so that in some frame every read has been issued and
