@@ -114,7 +114,10 @@ timeout_at_f_only  A lagging link that falls silent stops the block. After reset
                    counts, frame 101 never completes, and every other link is held at frame 103. Only a
                    configuration packet that disables rx1, or a reset, recovers. The model reports a deadlock.
                    Rule kept in the model: the timer counts while e is F or below, and on expiry the substitute
-                   marker is for F and the link goes to skip with e = F + 1.
+                   marker is for F and the link goes to skip with e = F + 1. The specification settles the case
+                   in two steps instead: the first expiry below F moves e to F without a marker, and a second
+                   expiry at F supplies the substitute. The model's single step reaches the same states with one
+                   timeout fewer, so the deadlock result holds for both.
 off_keeps_report   A link disabled between its report and the window opening stops the block. After reset rx1
                    sends marker 101, then rx1 is disabled by configuration, then rx0 (and the other links)
                    send marker 100. The window opens at F = 101 without rx1, whose supplied markers start at

@@ -246,6 +246,18 @@ Each link_input has a two-entry skid buffer behind its pin register, and ``rxN_r
 ``rxN_ready`` is high when the skid buffer can take every item that can arrive before the ready change reaches the
 sender. A link may send at most one stub every two cycles. Markers and control words do not count toward that rate.
 
+Each pipeline serves a fixed group of links and reads the tables of those links, so no table is read by two
+pipelines. The block is built with PIPELINES = 2.
+
+========== ============================ ==================================
+PIPELINES  links of pipeline k          tables of pipeline k
+========== ============================ ==================================
+2          4k to 4k + 3                 2k and 2k + 1
+3          0 to 3, then 4 and 5, then   0 and 1, then 2, then 3
+           6 and 7
+4          2k and 2k + 1                k
+========== ============================ ==================================
+
 link_merge takes one item per cycle from its links in round-robin order. A configuration access to the pipeline's
 table or sector boundaries takes the slot ahead of the links. link_merge admits a stub or marker only when its
 credit counter, which starts at the number of output buffer entries, is above zero. Admission decrements it, and
