@@ -140,10 +140,10 @@ clean-flow:
 model:
 	$(MAKE) -f model/murphi/Makefile model
 
-# continuous integration: bench and mutants on the RTL, the flow through global placement with its checks,
+# continuous integration: bench, coverage and mutants on the RTL, the flow through global placement with its checks,
 # and signoff's early judgement of the placed database
 .PHONY: ci ci-signoff
 ci: ci-signoff ci-flow early
 
 ci-signoff:
-	signoff run signoff/stub_router.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/stub_router.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
