@@ -16,7 +16,9 @@ pin lies, and the tables are flush with the east edge.
 
 The RTL, the testbench, the protocol models and the flow through placement and the clock tree are in place. The
 block has not been routed or signed off yet, so it is **not signed off**. Figures below come from the runs named;
-the bench figures are from `signoff run signoff/stub_router.toml --only lock,design,bench` at commit `beefbe0`.
+the bench figures are from `signoff run signoff/stub_router.toml --only lock,design,bench,coverage,mutants` at
+commit `6f497e7`, where coverage reached 100% of lines and branches and the bench caught 30 of 30 drawn mutants and
+20 of 20 in control logic.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,7 +34,9 @@ the bench figures are from `signoff run signoff/stub_router.toml --only lock,des
 | setup and hold, every mode and corner | met | not run on a routed layout | |
 | DRC, LVS | clean | not run | |
 
-Open: routing, streaming and the full sign-off run; the leakage recovery ECO; coverage in CI and the RTL freeze.
+Open: routing, streaming and the full sign-off run; the leakage recovery ECO; the RTL freeze. A known weakness
+(W1 of the design review) is listed there: the sector 1 port writes about 0.70 stubs per cycle when every pipeline
+holds a stub at all three sector heads.
 The memories have only a typical timing view, so every figure that rests on them is an estimate.
 
 ## Building and testing
@@ -41,8 +45,8 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 off), Yosys with read_slang, OpenROAD, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`. The protocol models need `rumur` (Debian package).
 
-The test command is `.ci/run`, which installs the Debian packages it uses and runs `make ci`: the bench and the
-mutants on the RTL, the flow through global placement with its checks, and `signoff --early` on the placed
+The test command is `.ci/run`, which installs the Debian packages it uses and runs `make ci`: the bench, coverage
+and mutants on the RTL, the flow through global placement with its checks, and `signoff --early` on the placed
 database. It takes about 12 minutes with four threads.
 
 | command | what it does |
