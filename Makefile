@@ -44,7 +44,8 @@ CLOCK_INPUTS := flow/lib/load.tcl flow/lib/clock.tcl $(DESIGN_DIR)/clock.tcl con
 
 help:
 	@echo "make synth | floorplan | place | clock | ci-flow | check-flow | check-targets | test-check-flow | test-check-targets | early | clean-flow"
-	@echo "variables: PIPELINES=2..4 (overrides the rtl), THREADS=$(THREADS), FLOW_DIR=$(FLOW_DIR)"
+	@echo "make vt-shares | utilization | clock-skew | test-vt-shares | test-utilization | test-clock-skew"
+	@echo "variables: PIPELINES=2..4 (overrides the rtl), THREADS=$(THREADS), FLOW_DIR=$(FLOW_DIR), VT_ECO=1 (vt-shares)"
 
 synth: $(FLOW_DIR)/1_synth.v
 	@cat $(FLOW_DIR)/synth_report.txt
@@ -147,3 +148,64 @@ ci: ci-signoff ci-flow early
 
 ci-signoff:
 	signoff run signoff/stub_router.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# the project's own sign-off scripts, on the newest database of the flow
+CHECK_DIR ?= build/checks$(if $(PIPELINES),/pipelines_$(PIPELINES))
+CHECK_LOGS := $(CHECK_DIR)/logs
+CHECK_RUN := scripts/run_stage.sh $(CHECK_LOGS)
+SCANNED_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/4_clock.odb) $(FLOW_DIR)/3_scan.odb)
+CLOCKED_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb) $(FLOW_DIR)/4_clock.odb)
+CORNERS := SS TT FF
+VT_ECO ?= 0
+
+.PHONY: vt-shares utilization clock-skew test-vt-shares test-utilization test-clock-skew
+
+vt-shares: $(SCANNED_DB)
+	@CHECK_DB=$(SCANNED_DB) VT_ECO=$(VT_ECO) $(CHECK_RUN) vt_shares $(OPENROAD) scripts/vt_shares.tcl
+	@tail -n 3 $(CHECK_LOGS)/vt_shares.log
+
+utilization: $(SCANNED_DB) $(FLOW_DIR)/2_floorplan.odb
+	@CHECK_FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb CHECK_DB=$(SCANNED_DB) $(CHECK_RUN) utilization $(OPENROAD) scripts/utilization.tcl
+	@tail -n 3 $(CHECK_LOGS)/utilization.log
+
+# one session a corner, every corner reported before the verdict
+clock-skew: $(CLOCKED_DB)
+	@status=0; \
+	for corner in $(CORNERS); do \
+	  CHECK_DB=$(CLOCKED_DB) CHECK_CORNER=$$corner $(CHECK_RUN) clock_skew_$$corner $(OPENROAD) scripts/clock_skew.tcl || status=1; \
+	  grep -E '^corner|^clock_skew' $(CHECK_LOGS)/clock_skew_$$corner.log; \
+	done; \
+	exit $$status
+
+# each check must fail on a planted fault
+test-vt-shares: $(SCANNED_DB)
+	@mkdir -p $(CHECK_LOGS)
+	@DATABASE=$(SCANNED_DB) FAULT_DB=$(CHECK_DIR)/fault_slvt.odb $(OPENROAD) tests/faults/slvt_swap.tcl >$(CHECK_LOGS)/fault_slvt.log 2>&1
+	@if CHECK_DB=$(CHECK_DIR)/fault_slvt.odb $(OPENROAD) scripts/vt_shares.tcl >$(CHECK_LOGS)/fault_vt_shares.log 2>&1; then \
+	  echo "vt_shares passed a database of SLVT cells"; exit 1; \
+	fi
+	@grep -E '^[0-9]+ cells|FAIL' $(CHECK_LOGS)/fault_vt_shares.log
+	@if CHECK_DB=$(SCANNED_DB) VT_ECO=1 $(OPENROAD) scripts/vt_shares.tcl >$(CHECK_LOGS)/fault_vt_eco.log 2>&1; then \
+	  grep -E '^[0-9]+ cells' $(CHECK_LOGS)/fault_vt_eco.log; \
+	  echo "vt_shares passed $(SCANNED_DB) as the leakage recovery's database"; exit 1; \
+	fi
+	@grep -E '^[0-9]+ cells|FAIL' $(CHECK_LOGS)/fault_vt_eco.log
+	@echo "vt_shares failed on too much SLVT, and on too little RVT for the leakage recovery, as it must"
+
+test-utilization: $(FLOW_DIR)/2_floorplan.odb
+	@mkdir -p $(CHECK_LOGS)
+	@DATABASE=$(FLOW_DIR)/2_floorplan.odb FAULT_DB=$(CHECK_DIR)/fault_extra_table.odb $(OPENROAD) tests/faults/extra_table.tcl >$(CHECK_LOGS)/fault_extra_table.log 2>&1
+	@if CHECK_FLOORPLAN_DB=$(CHECK_DIR)/fault_extra_table.odb CHECK_DB=$(CHECK_DIR)/fault_extra_table.odb $(OPENROAD) scripts/utilization.tcl >$(CHECK_LOGS)/fault_utilization.log 2>&1; then \
+	  echo "utilization passed a floorplan with a fifth table"; exit 1; \
+	fi
+	@grep -E '^floorplan|FAIL' $(CHECK_LOGS)/fault_utilization.log
+	@echo "utilization failed on the crowded floorplan, as it must"
+
+test-clock-skew: $(CLOCKED_DB)
+	@mkdir -p $(CHECK_LOGS)
+	@DATABASE=$(CLOCKED_DB) FAULT_DB=$(CHECK_DIR)/fault_late_clock.odb $(OPENROAD) tests/faults/late_port_clock.tcl >$(CHECK_LOGS)/fault_late_clock.log 2>&1
+	@if CHECK_DB=$(CHECK_DIR)/fault_late_clock.odb CHECK_CORNER=SS $(OPENROAD) scripts/clock_skew.tcl >$(CHECK_LOGS)/fault_clock_skew.log 2>&1; then \
+	  echo "clock_skew passed a port register clocked four delay cells late"; exit 1; \
+	fi
+	@grep -E '^corner|FAIL' $(CHECK_LOGS)/fault_clock_skew.log
+	@echo "clock_skew failed on the late port register, as it must"
