@@ -44,8 +44,8 @@ CLOCK_INPUTS := flow/lib/load.tcl flow/lib/clock.tcl $(DESIGN_DIR)/clock.tcl con
 
 help:
 	@echo "make synth | floorplan | place | clock | ci-flow | check-flow | check-targets | test-check-flow | test-check-targets | early | clean-flow"
-	@echo "make vt-shares | utilization | clock-skew | test-vt-shares | test-utilization | test-clock-skew"
-	@echo "variables: PIPELINES=2..4 (overrides the rtl), THREADS=$(THREADS), FLOW_DIR=$(FLOW_DIR), VT_ECO=1 (vt-shares)"
+	@echo "make signoff | own-checks | scan-shift | reset-x | vt-shares | utilization | clock-skew | test-own-checks"
+	@echo "variables: PIPELINES=2..4 (overrides the rtl), THREADS=$(THREADS), FLOW_DIR=$(FLOW_DIR), RECORD=1 (signoff), VT_ECO=1 (vt-shares)"
 
 synth: $(FLOW_DIR)/1_synth.v
 	@cat $(FLOW_DIR)/synth_report.txt
@@ -158,7 +158,34 @@ CLOCKED_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb) $(FLOW_DIR)/4_cloc
 CORNERS := SS TT FF
 VT_ECO ?= 0
 
-.PHONY: vt-shares utilization clock-skew test-vt-shares test-utilization test-clock-skew
+# sign-off from a clean checkout: the flow through its clock tree, signoff itself, then the own
+# scripts; every part runs, and the target fails if any part failed
+RECORD ?=
+
+.PHONY: signoff
+signoff: clock
+	@status=0; \
+	signoff run signoff/stub_router.toml -j 8 $(if $(RECORD),--record) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+.PHONY: own-checks scan-shift reset-x vt-shares utilization clock-skew
+.PHONY: test-own-checks test-scan-shift test-reset-x test-vt-shares test-utilization test-clock-skew
+
+own-checks:
+	@status=0; \
+	for check in scan-shift reset-x vt-shares utilization clock-skew; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+test-own-checks: test-scan-shift test-reset-x test-vt-shares test-utilization test-clock-skew
+
+scan-shift: $(SCANNED_DB)
+	@scripts/scan_shift.sh $(SCANNED_DB) $(CHECK_DIR)/scan_shift
+
+reset-x: $(FLOW_DIR)/1_synth.v
+	@scripts/reset_x.sh $(FLOW_DIR)/1_synth.v $(CHECK_DIR)/reset_x
 
 vt-shares: $(SCANNED_DB)
 	@CHECK_DB=$(SCANNED_DB) VT_ECO=$(VT_ECO) $(CHECK_RUN) vt_shares $(OPENROAD) scripts/vt_shares.tcl
@@ -178,6 +205,25 @@ clock-skew: $(CLOCKED_DB)
 	exit $$status
 
 # each check must fail on a planted fault
+test-scan-shift: $(SCANNED_DB)
+	@mkdir -p $(CHECK_LOGS)
+	@DATABASE=$(SCANNED_DB) FAULT_DB=$(CHECK_DIR)/fault_scan_enable.odb $(OPENROAD) tests/faults/loose_scan_enable.tcl >$(CHECK_LOGS)/fault_scan_enable.log 2>&1
+	@if scripts/scan_shift.sh $(CHECK_DIR)/fault_scan_enable.odb $(CHECK_DIR)/fault_scan_shift; then \
+	  echo "scan_shift passed a chain with a flip-flop out of shift"; exit 1; \
+	fi
+	@echo "scan_shift failed on the flip-flop out of shift, as it must"
+
+test-reset-x: $(FLOW_DIR)/1_synth.v
+	@mkdir -p $(CHECK_DIR)
+	@sed 's/\.D(rst_n)/.D(1'"'"'b1)/' $(FLOW_DIR)/1_synth.v >$(CHECK_DIR)/fault_reset_pin.v
+	@if cmp -s $(FLOW_DIR)/1_synth.v $(CHECK_DIR)/fault_reset_pin.v; then \
+	  echo "no reset pin register found to cut"; exit 1; \
+	fi
+	@if scripts/reset_x.sh $(CHECK_DIR)/fault_reset_pin.v $(CHECK_DIR)/fault_reset_x; then \
+	  echo "reset_x passed a netlist whose reset pin register never sees rst_n"; exit 1; \
+	fi
+	@echo "reset_x failed on the cut reset, as it must"
+
 test-vt-shares: $(SCANNED_DB)
 	@mkdir -p $(CHECK_LOGS)
 	@DATABASE=$(SCANNED_DB) FAULT_DB=$(CHECK_DIR)/fault_slvt.odb $(OPENROAD) tests/faults/slvt_swap.tcl >$(CHECK_LOGS)/fault_slvt.log 2>&1
