@@ -166,18 +166,14 @@ RECORD ?=
 signoff: clock
 	@status=0; \
 	signoff run signoff/stub_router.toml -j 8 $(if $(RECORD),--record) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) -k --no-print-directory own-checks || status=1; \
 	exit $$status
 
 .PHONY: own-checks scan-shift reset-x vt-shares utilization clock-skew
 .PHONY: test-own-checks test-scan-shift test-reset-x test-vt-shares test-utilization test-clock-skew
 
-own-checks:
-	@status=0; \
-	for check in scan-shift reset-x vt-shares utilization clock-skew; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
+# run with make -k, so that one failing script does not stop the others
+own-checks: scan-shift reset-x vt-shares utilization clock-skew
 
 test-own-checks: test-scan-shift test-reset-x test-vt-shares test-utilization test-clock-skew
 
