@@ -30,6 +30,9 @@ POWER_SETUP := $(call setup_hash,kit views|timing views|power grid)
 PLACE_SETUP := $(call setup_hash,kit views|timing views|routing|placement)
 SCAN_SETUP := $(call setup_hash,kit views|timing views|scan)
 CLOCK_SETUP := $(call setup_hash,kit views|timing views|routing|placement|clock tree)
+GRT_SETUP := $(call setup_hash,kit views|timing views|routing|placement|clock tree|routed timing|global route)
+ROUTE_SETUP := $(call setup_hash,kit views|routing|detailed route)
+FINAL_SETUP := $(call setup_hash,kit views|timing views|routing|routed timing|fill)
 
 SYNTH_INPUTS := flow/lib/synth.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/lib/load.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl $(DESIGN_DIR)/floorplan.tcl $(DESIGN_DIR)/pins.tcl
@@ -39,11 +42,14 @@ SCAN_INPUTS := flow/lib/load.tcl flow/lib/scan_stitch.tcl flow/lib/scan.tcl
 REPAIR_INPUTS := flow/lib/load.tcl flow/lib/repair.tcl constraints/func.sdc
 PLACE_INPUTS := flow/lib/load.tcl flow/lib/detail_place.tcl flow/lib/report.tcl constraints/func.sdc
 CLOCK_INPUTS := flow/lib/load.tcl flow/lib/clock.tcl $(DESIGN_DIR)/clock.tcl constraints/func.sdc
+GRT_INPUTS := flow/lib/load.tcl flow/lib/global_route.tcl flow/lib/report.tcl constraints/func.sdc constraints/shift.sdc
+ROUTE_INPUTS := flow/lib/load.tcl flow/lib/detail_route.tcl
+FINAL_INPUTS := flow/lib/load.tcl flow/lib/final.tcl flow/lib/report.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: help synth floorplan place clock ci-flow check-flow check-targets test-check-flow test-check-targets early clean-flow FORCE
+.PHONY: help synth floorplan place clock grt route gds ci-flow check-flow check-targets test-check-flow test-check-targets early clean-flow FORCE
 
 help:
-	@echo "make synth | floorplan | place | clock | ci-flow | check-flow | check-targets | test-check-flow | test-check-targets | early | clean-flow"
+	@echo "make synth | floorplan | place | clock | grt | route | gds | ci-flow | check-flow | check-targets | test-check-flow | test-check-targets | early | clean-flow"
 	@echo "make signoff | own-checks | scan-shift | reset-x | vt-shares | utilization | clock-skew | test-own-checks"
 	@echo "variables: PIPELINES=2..4 (overrides the rtl), THREADS=$(THREADS), FLOW_DIR=$(FLOW_DIR), RECORD=1 (signoff), VT_ECO=1 (vt-shares)"
 
@@ -56,6 +62,14 @@ place: $(FLOW_DIR)/3_place.odb
 	@head -14 $(FLOW_DIR)/3_place_timing.rpt
 
 clock: $(FLOW_DIR)/4_clock.odb
+
+grt: $(FLOW_DIR)/5_1_grt.odb
+	@head -5 $(FLOW_DIR)/5_1_grt_timing.rpt
+
+route: $(FLOW_DIR)/6_final.odb
+	@head -5 $(FLOW_DIR)/6_final_timing.rpt
+
+gds: $(FLOW_DIR)/6_final.gds
 
 ci-flow: check-flow check-targets test-check-flow test-check-targets
 
@@ -76,6 +90,12 @@ $(FLOW_DIR)/3_place.inputs: INPUTS = $(PLACE_INPUTS)
 $(FLOW_DIR)/3_place.inputs: SETUP = $(PLACE_SETUP)
 $(FLOW_DIR)/4_clock.inputs: INPUTS = $(CLOCK_INPUTS)
 $(FLOW_DIR)/4_clock.inputs: SETUP = $(CLOCK_SETUP)
+$(FLOW_DIR)/5_1_grt.inputs: INPUTS = $(GRT_INPUTS)
+$(FLOW_DIR)/5_1_grt.inputs: SETUP = $(GRT_SETUP)
+$(FLOW_DIR)/5_2_route.inputs: INPUTS = $(ROUTE_INPUTS)
+$(FLOW_DIR)/5_2_route.inputs: SETUP = $(ROUTE_SETUP)
+$(FLOW_DIR)/6_final.inputs: INPUTS = $(FINAL_INPUTS)
+$(FLOW_DIR)/6_final.inputs: SETUP = $(FINAL_SETUP)
 $(FLOW_DIR)/%.inputs: FORCE
 	@$(STAMP) $@ $(TOOLS) "pipelines=$(PIPELINES)" "rtl=$(RTL_FILES)" "setup=$(SETUP)" -- $(INPUTS)
 
@@ -103,6 +123,33 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.inputs $(FLOW_DIR)/3_repair.odb
 
 $(FLOW_DIR)/4_clock.odb: $(FLOW_DIR)/4_clock.inputs $(FLOW_DIR)/3_place.odb
 	@$(RUN) 4_clock $(OPENROAD) flow/lib/clock.tcl
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.inputs $(FLOW_DIR)/4_clock.odb
+	@$(RUN) 5_1_grt $(OPENROAD) flow/lib/global_route.tcl
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.inputs $(FLOW_DIR)/5_1_grt.odb
+	@$(RUN) 5_2_route $(OPENROAD) flow/lib/detail_route.tcl
+
+# the def, netlist and spef are written by the same run
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs $(FLOW_DIR)/5_2_route.odb
+	@$(RUN) 6_final $(OPENROAD) flow/lib/final.tcl
+
+# the kit's layer map and lef views, with lef paths relative to the def's folder as klayout reads them
+KLAYOUT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+CELL_GDS := $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FLOW_DIR)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_DIR)
+
+# the macros have no layout and stay empty cells in the stream
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
+	@GDS_ALLOW_EMPTY='fake.*' $(RUN) 6_gds klayout -zz -rd design_name=stub_router \
+	  -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py
 
 # checks on the placed database, every run
 check-flow: $(FLOW_DIR)/3_scan.odb
@@ -158,12 +205,12 @@ CLOCKED_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb) $(FLOW_DIR)/4_cloc
 CORNERS := SS TT FF
 VT_ECO ?= 0
 
-# sign-off from a clean checkout: the flow through its clock tree, signoff itself, then the own
+# sign-off from a clean checkout: the flow through its stream, signoff itself, then the own
 # scripts; every part runs, and the target fails if any part failed
 RECORD ?=
 
 .PHONY: signoff
-signoff: clock
+signoff: gds
 	@status=0; \
 	signoff run signoff/stub_router.toml -j 8 $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k --no-print-directory own-checks || status=1; \

@@ -83,3 +83,53 @@ proc report_placed_timing {file} {
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1
   sta::redirect_file_end
 }
+
+# worst slack, total negative slack and failing endpoints of one corner
+proc scene_slack {scene delay} {
+  set worst 1e9
+  foreach path_end [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  set total 0.0
+  set count 0
+  foreach path_end [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [get_property $path_end slack]}]
+    incr count
+  }
+  return [list $worst $total $count]
+}
+
+# setup and hold at both corners, in the mode whose constraints are loaded
+proc report_mode_timing {file mode} {
+  set report [open $file a]
+  foreach scene {slow fast} {
+    lassign [scene_slack $scene max] setup setup_total setup_count
+    lassign [scene_slack $scene min] hold hold_total hold_count
+    puts $report [format "%-6s %-5s setup wns %8.1f ps tns %10.1f ps (%d)   hold wns %8.1f ps tns %10.1f ps (%d)" \
+      $mode $scene $setup $setup_total $setup_count $hold $hold_total $hold_count]
+  }
+  close $report
+}
+
+# shift mode as sign-off times it: the scan flip-flops take SI, and the clock gates stay open and timed
+proc read_shift_constraints {sdc} {
+  read_sdc $sdc
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells * -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+}
+
+proc report_stage_timing {file} {
+  set report [open $file w]
+  puts $report "[file rootname [file tail $file]]: slow SS, fast FF, both with 5% derates"
+  close $report
+  report_mode_timing $file func
+  sta::redirect_file_append_begin $file
+  puts ""
+  report_clock_skew
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+  report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  sta::redirect_file_end
+  read_shift_constraints $::shift_sdc
+  report_mode_timing $file shift
+}

@@ -92,9 +92,29 @@ set report_slack 50
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_macro_buffer BUFx12_ASAP7_75t_L
+set macro_clock_advance 80
+set macro_buffer_delay 40
+set gate_delay_buffer BUFx2_ASAP7_75t_L
+set gate_balance_step 20
+set gate_balance_rounds 4
 set hold_margin 5
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}
 set hold_buffer_percent 40
+
+# routed timing
+set shift_sdc constraints/shift.sdc
+set extraction_rules $platform/rcx_patterns.rules
+
+# global route
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set congestion_iterations 50
+
+# detailed route
+set route_iterations 64
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # scan
 set scan_chains 8
