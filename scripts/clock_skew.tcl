@@ -2,7 +2,7 @@ source $::env(DESIGN_DIR)/setup.tcl
 set corner $::env(CHECK_CORNER)
 set_thread_count 4
 
-# one corner a session; the macros have their typical view only
+# one corner a session, the macros in their typical view
 foreach lib [concat [corner_libs $corner {LVT SLVT RVT}] $macro_libs] {
   read_liberty $lib
 }

@@ -1,4 +1,4 @@
-# standard cells and macros over the core area; taps and fill are reported apart
+# standard cells and macros over the core area, with taps and fill reported apart
 proc utilization {file} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $file

@@ -1,7 +1,7 @@
 read_db $::env(CHECK_DB)
 set eco [expr {[info exists ::env(VT_ECO)] && $::env(VT_ECO) eq "1"}]
 
-# standard cells by flavour; taps, fill and the macros are left out
+# standard cells by flavour, without taps, fill and macros
 set counts [dict create SLVT 0 LVT 0 RVT 0]
 set flavours {SL SLVT L LVT R RVT}
 foreach inst [[ord::get_db_block] getInsts] {

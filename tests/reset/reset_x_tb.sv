@@ -13,7 +13,7 @@ module reset_x_tb;
   wire err;
   wire [7:0] scan_out;
 
-  // links idle and boards ready; every flip-flop, memory and output starts unknown
+  // links idle and boards ready, with every flip-flop and memory unknown at the start
   stub_router dut (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .scan_in(8'b0), .scan_out(scan_out), .err(err),
     .rx0_data('0), .rx0_frame(1'b0), .rx0_valid(1'b0), .rx0_ready(rx_ready[0]),
