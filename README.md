@@ -58,6 +58,81 @@ database. It takes about 12 minutes with four threads.
 
 Every stage is redone when the content of its inputs changes. `build/` can be a link to a cache folder.
 
+## Own sign-off scripts
+
+`signoff` does not trace scan chains, simulate the reset in four states or measure the Vt mix, so the project
+checks these itself. `make own-checks` runs every script on the newest database of the flow (`6_final.odb`, else
+`4_clock.odb`, else `3_scan.odb`), and `make signoff` runs them after `signoff run signoff/stub_router.toml -j 8`
+(`make signoff RECORD=1` also records the figures in `runs/signoff.csv`). `make -k own-checks` runs them all even
+when one fails. Each script was seen to fail on a planted fault, and `make test-own-checks` repeats those runs.
+
+| script | make target | checks | planted fault (make target) |
+|---|---|---|---|
+| `scripts/scan_shift.sh` | `scan-shift` | a pseudo-random pattern longer than every chain, shifted with `scan_en` high at 200 MHz through the database's netlist (Icarus, the kit's cell models), comes out of every `scan_out` after exactly the chain's length, with its inversion parity | one flip-flop's SE tied low (`test-scan-shift`) |
+| `scripts/reset_x.sh` | `reset-x` | after reset has acted (edge R + 2 on, see the specification's Reset section), `rxN_ready`, `txN_valid`, `txN_last`, `err` and `scan_out` are never X or Z in 500 idle cycles of the synthesized netlist, with every flip-flop and memory starting unknown and `rst_n` low at three edges | the reset pin register's D input tied high (`test-reset-x`) |
+| `scripts/vt_shares.tcl` | `vt-shares` | SLVT at most 32% of the standard cells (taps and fill excluded). RVT at least 35% only with `VT_ECO=1`, for the leakage recovery's database | every LVT cell swapped to SLVT, and the closed database run with `VT_ECO=1` (`test-vt-shares`) |
+| `scripts/utilization.tcl` | `utilization` | a 1.5:1 core standing on its long west edge, and 52% utilization (cells and macros, taps apart) at the floorplan within one point; reports the final one | a fifth fakeram7_128x64 added to the floorplan (`test-utilization`) |
+| `scripts/clock_skew.tcl` | `clock-skew` | insertion delay and skew over every flip-flop and over the registers at the link ports and `err`, one OpenROAD session at each of SS, TT and FF with propagated clocks; fails when a port register lies further from the mean arrival than 5% of the period or 30 ps, whichever is wider | four delay cells in the clock of the register behind `rx0_ready` (`test-clock-skew`) |
+
+The constraints set no `set_max_transition -clock_path`, so no script measures the slew on clock paths. The slew
+at register clock pins is judged by `signoff` (60 ps at the typical corner).
+
+The kit ships Verilog models of its RVT cells only. Both simulations map every LVT and SLVT cell to the RVT model of
+the same cell and give each flip-flop a 20 ps clock-to-output delay (`tests/cells/`), because with zero-delay cells
+a register behind a deeper branch of the clock tree takes its neighbour's new value. The macros use the project's
+models in `tb/models/`.
+
+### Results on the clock-tree database
+
+Scan shift on `4_clock.odb` and on `3_scan.odb`, with the same lengths on both:
+
+| chain | flip-flops | inversion |
+|---|---|---|
+| 0 to 7 | 1178 each, 9424 in all (every scan flip-flop) | none (even length, no inverter on the chain) |
+
+Four-state reset on `1_synth.v`: **fails**. `tx0_last` to `tx5_last` are X after edge R + 2 and known from edge
+R + 3 on. Every other checked output is 0 or 1 from edge R + 2 on. `tx_last` is a data register of the tx output
+stage, loaded whenever `tx_valid` is low, and at edge R + 2 it takes the spare entry and upstream words, which are
+reset only at that edge.
+
+Vt shares (standard cells, taps and fill excluded):
+
+| database | cells | SLVT | LVT | RVT |
+|---|---|---|---|---|
+| 3_scan | 44,757 | 0.0% | 100.0% | 0.0% |
+| 4_clock | 50,827 | 0.6% | 99.4% | 0.0% |
+
+Utilization (standard cells and macros over the core, taps apart):
+
+| database | core | utilization | taps and fill |
+|---|---|---|---|
+| 2_floorplan | 112.32 x 169.56 um, 1.510:1 | 51.5% | 0.5% |
+| 3_scan | | 52.2% | 0.5% |
+| 4_clock | | 56.5% | 0.5% |
+
+Clock on `4_clock.odb`, placement parasitics with clock wires on M5, latency midway between early and late arrival:
+
+| corner | insertion, all 9,424 flip-flops | skew | mean | 683 port registers | port skew | furthest from the mean |
+|---|---|---|---|---|---|---|
+| SS | 331.9 to 357.5 ps | 25.7 ps | 343.6 ps | 336.3 to 347.4 ps | 11.1 ps | 7.3 ps |
+| TT | 238.7 to 257.4 ps | 18.7 ps | 249.0 ps | 245.7 to 254.0 ps | 8.3 ps | 5.0 ps |
+| FF | 185.7 to 203.8 ps | 18.0 ps | 195.7 ps | 194.9 to 201.6 ps | 6.7 ps | 5.9 ps |
+
+The port registers lie within 30 ps of the mean at every corner.
+
+Run times with four threads: the scan shift takes about 13 minutes (2,676 shift cycles in Icarus), the reset
+simulation under a minute, and each clock corner about 45 s.
+
+Planted faults: every script failed as it must.
+
+| target | result |
+|---|---|
+| test-scan-shift | chain 6, which holds the flip-flop whose SE was tied low, does not return the pattern; the other seven pass |
+| test-reset-x | every checked output X from edge R + 2 on, 500 of 500 cycles |
+| test-vt-shares | SLVT 100.0% of 50,827 cells; and RVT 0.0% with `VT_ECO=1` on 4_clock |
+| test-utilization | 53.3% at the floorplan |
+| test-clock-skew | at SS the late register lies 232.5 ps from the mean (port skew 239.8 ps) |
+
 ## Documents
 
 - `doc/specification.rst`: formats, arithmetic, frame protocol, pipeline and latency, reset, floorplan and clocking
