@@ -375,8 +375,15 @@ Floorplan and clocking
 ======================
 
 The core is a 1.5:1 rectangle with its long edge on the west, at 52% starting utilization of standard cells and
-macros over the core area. The macros take 4 x 361.2 + 6 x 280.9 = 3,130 um2. The outline follows from the area of
-the first synthesis and is recorded in the run records.
+macros over the core area. The macros take 4 x 361.2 + 6 x 280.9 = 3,130 um2. At PIPELINES = 2 the synthesized
+netlist, with its flip-flops swapped to scan flip-flops, holds 6,673 um2 of standard cells, so the cells and macros
+take 9,803 um2 and need 18,850 um2 of core at 52%. On the placement grid the core is 112.32 x 169.56 um (19,045 um2,
+51.5%) in a die of 114.48 x 171.72 um.
+
+The link I/O column is 14 um wide. The two reorder buffer columns stand 14 um apart, because the channel between
+them carries the pins of the odd buffers and the rx buses. Every macro has a halo of 1.08 um and a channel of
+4.32 um on its pin side, which holds about five delay cells for each input, the hold repair that a fakeram input
+needs at every corner.
 
 Data enters and leaves on the west edge, so the floorplan folds back on itself. The columns, west to east, are the
 link I/O registers, the six port slices with their reorder buffers in two staggered columns, the spine with the
