@@ -7,14 +7,17 @@ at the slow corner (SS) in func mode with 5% derates and 30 ps setup uncertainty
 ideal. Area is standard-cell area without macros or taps. Hold, overflow and DRC are given once the stage that
 measures them has run.
 
-===== ================================= =========== ========== ========= ========= ========== ========= ============
-run   design                            stage       WNS (ps)   TNS (ps)  hold (ps) overflow   DRC       area (um2)
-===== ================================= =========== ========== ========= ========= ========== ========= ============
-r01a  PIPELINES = 4                     placement   +0.6       0.0       not run   not run    not run   10,745
-r01b  PIPELINES = 3                     placement   -3.5       -17.6     not run   not run    not run   8,419
-r01c  PIPELINES = 2                     placement   -2.2       -5.6      not run   not run    not run   6,949
-===== ================================= =========== ========== ========= ========= ========== ========= ============
+===== ================================= ============== ========== ========= ========= ========== ========= ============
+run   design                            stage          WNS (ps)   TNS (ps)  hold (ps) overflow   DRC       area (um2)
+===== ================================= ============== ========== ========= ========= ========== ========= ============
+r01a  PIPELINES = 4                     placement      +0.6       0.0       not run   not run    not run   10,745
+r01b  PIPELINES = 3                     placement      -3.5       -17.6     not run   not run    not run   8,419
+r01c  PIPELINES = 2                     placement      -2.2       -5.6      not run   not run    not run   6,949
+r02   PIPELINES = 2, balanced tree      global route   -0.03      -0.03     +5.0      0          not run   7,670
+===== ================================= ============== ========== ========= ========= ========== ========= ============
 
 Records:
 
 - ``r01_pipelines.rst``: trial synthesis and placement at each setting of PIPELINES, which set it to 2.
+- ``r02_first_route.rst``: the clock tree balanced against the macros and clock gates, the first global and
+  detailed route, the GDS and the first full sign-off run.

@@ -1,0 +1,116 @@
+=====================================
+r02: clock tree, first route and GDS
+=====================================
+
+The block at PIPELINES = 2 was taken from its placed database through the clock tree, global and detailed routing,
+fill and streaming, and then given to the full sign-off run (``make route gds``, then ``signoff run
+signoff/stub_router.toml -j 8``). Every stage ran on eight threads. Timing in the flow uses the SS corner for setup
+and the FF corner for hold, both loaded in one session, with the macros' typical view at both.
+
+Clock tree
+==========
+
+The first tree (4_clock at commit ``beefbe0``) met setup by 0.13 ps and needed 3,092 delay cells for hold. Its own
+log showed where the arrivals went::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 97 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 4297 sinks.
+    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+            0 |       0 |       0 |            0 |    +0.0% | -87.838 | -49406.074 | g_port[3].u_reorder_port.u_reorder_ram.u_macro/wdata_in[17]
+
+The 97 sinks of the "macro" tree are the 97 clock gates: the tree builder puts every clock gate on a tree of its own,
+as it does for macros, and balances that tree against the register tree only coarsely. The gates' clock pins spread
+from 185 to 286 ps, so the gated registers were clocked from 300 to 374 ps while the free registers sat at 347 to
+360 ps. The macros' clock pins had been joined to the nearest leaf net after the tree. That search also matched the
+gate tree's leaves (table 1 landed on one, at 286 ps), and each macro clock pin loads 25 fF, which slowed the shared
+leaf. The reorder buffers were therefore clocked at 392 to 403 ps, about 40 ps after the registers that write them,
+against 50 ps of hold at every one of their inputs.
+
+Two steps after the tree builder fix this in ``flow/stub_router/clock.tcl``. Each macro clock pin gets a BUFx12 of
+its own, fed from the branch above its nearest register leaf whose arrival clocks the macro about 80 ps before the
+registers. The macro paths have the room for it: at the tree stage the worst setup slack into the macros is 280 ps
+and out of them 605 ps. Then, in up to four rounds, a BUFx2 is put in front of every clock gate whose registers
+arrive more than 10 ps before the mean of the free registers (93 buffers in three rounds). The constraints are read
+again after both steps, with ``clock_tree_built`` set, so the port budgets count from the new mean arrival.
+
+Arrivals at SS, late, with the tree stage's placement estimate and M5 wire RC on the clock nets (ps):
+
+========================== ===================== =====================
+clock pins                 first tree            this run
+========================== ===================== =====================
+free registers (4,297)     347 to 398, mean 356  354 to 375, mean 365
+gated registers (5,127)    300 to 374, mean 345  356 to 383, mean 370
+clock gates (97)           185 to 286            245 to 292
+reorder buffers (12 pins)  392 to 403            269 to 331
+tables (4)                 286 to 387            298 to 343
+========================== ===================== =====================
+
+Hold repair at the tree stage then started from -29.1 ps and -14.7 ns over 2,984 endpoints (both modes, SS and
+FF), against -87.8 ps and -49.4 ns, and inserted 2,785 delay cells::
+
+    [INFO RSZ-0046] Found 2984 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -29.076 | -14677.787 | g_table[0].u_table_ram.u_macro/wd_in[24]
+    final |       0 |    2785 |            0 |    +2.7% |   5.004 |   0.000 | g_pipeline[1].u_transform_pipeline.s6_phi[4]$_DFF_P_/SI
+
+None of them now drives a macro pin directly. Of the 2,785, 2,159 drive only scan-in pins and 150 more drive a
+scan-in pin among others, and global route added 305 more, so the block carries 3,090 delay cells, about as many
+as before. The count is set by the scan hops, whose hold is repaired with ``scan_en`` free, and not by the macros,
+so balancing the tree moved the worst hold endpoints off the macros without saving cells.
+
+The tree stage ends with setup at +0.07 ps, and legalization after repair leaves hold at -6.3 ps on one scan-in
+pin, which the global-route stage repairs.
+
+Global route
+============
+
+``flow/lib/global_route.tcl`` routes with the kit's layer adjustment of 0.25 on M2 to M7, then repairs hold (both
+modes, both corners) and setup with the global-route parasitics, legalizes, and routes the changed nets again. The
+first pass needed four extra iterations and ended with no overflow, so no layer or blockage change was needed::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              397005        141799           35.72%             0 /  0 /  0
+    M3              568565        237143           41.71%             0 /  0 /  0
+    M4              435967         60906           13.97%             0 /  0 /  0
+    M5              449379         66742           14.85%             0 /  0 /  0
+    M6              318037         29777            9.36%             0 /  0 /  0
+    M7              320100          3599            1.12%             0 /  0 /  0
+    Total          2489053        539966           21.69%             0 /  0 /  0
+
+With global-route parasitics, func setup at SS read -59.1 ps and -5.46 ns over 353 endpoints before repair, on the
+credit counters of link_merge and the link timers. Repair resized 82 cells and added 305 delay cells for hold.
+
+After repair, with global-route parasitics (``5_1_grt_timing.rpt``, worst slack, total negative slack and failing
+endpoints):
+
+====== ====== ============== ============== ============= =============
+mode   corner setup WNS (ps) setup TNS (ps) hold WNS (ps) hold TNS (ps)
+====== ====== ============== ============== ============= =============
+func   SS     -0.03          -0.03 (1)      +6.6          0.0
+func   FF     +308.6         0.0            +5.0          0.0
+shift  SS     +1999.3        0.0            +6.6          0.0
+shift  FF     +2527.1        0.0            +5.0          0.0
+====== ====== ============== ============== ============= =============
+
+The one setup miss is ``g_link[3].u_link_input.timer[8]``, left after legalization and the incremental reroute that follow repair.
+
+Runtimes on eight threads: the tree stage 485 s, global route with its repair 359 s.
+
+Detailed route
+==============
+
+``flow/lib/detail_route.tcl`` runs the router for up to 64 iterations. Its first iteration took 32 minutes and
+left 16,223 violations, most of them end-of-line keep-outs, rechecks and shorts on M2::
+
+    [INFO DRT-0267] cpu time = 04:01:13, elapsed time = 00:32:19, memory = 15089.28 (MB), peak = 16592.62 (MB)
+    [INFO DRT-0199]   Number of violations = 16223.
+
+The second iteration was at 12,018 violations after 9 minutes. The stage was still running when this record was
+first written, so the routed figures, the GDS and the sign-off run follow in a later revision of this record.
+
+Open
+====
+
+- detailed route, fill, the final views and the GDS, then the full sign-off run;
+- the 2,309 delay cells on scan-in pins, which hold the scan hops between neighbouring flip-flops;
+- the runs record file of the sign-off command (``runs/signoff.csv``), which needs a run with ``--record``.
+
