@@ -14,15 +14,17 @@ pin lies, and the tables are flush with the east edge.
 
 ## Status
 
-The RTL, the testbench, the protocol models and the flow through placement and the clock tree are in place. The
-block has not been routed or signed off yet, so it is **not signed off**. Figures below come from the runs named;
+The RTL, the testbench, the protocol models and the flow through the clock tree and global route are in place.
+The block has not been detail-routed, streamed or signed off yet, so it is **not signed off**. Figures below come from the runs named;
 the bench figures are from `signoff run signoff/stub_router.toml --only lock,design,bench,coverage,mutants` at
 commit `6f497e7`, where coverage reached 100% of lines and branches and the bench caught 30 of 30 drawn mutants and
 20 of 20 in control logic.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst slack -2.2 ps at placement, ideal clock | r01c |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst slack -2.2 ps at placement, ideal clock; -0.03 ps after the clock tree and global route, with global-route parasitics | r01c, r02 |
+| hold | met at every corner, 8 ps uncertainty | +6.6 ps (SS) and +5.0 ps (FF) after global route, with global-route parasitics | r02 |
+| routing | no overflow before detailed routing | 0 overflow at global route | r02 |
 | latency, pin to reorder buffer | at most 12 cycles | 11 (`latency_cycles`) | bench `latency` |
 | writes into one port | 1.0 per cycle | 1.0 (`port_write_rate`) | bench `burst` |
 | sustained workload | 0.2 stubs per link per cycle, no drops | 0.2 and 0 drops (`workload_link_rate`, `workload_drops`) | bench `workload` |
