@@ -98,19 +98,73 @@ Runtimes on eight threads: the tree stage 485 s, global route with its repair 35
 Detailed route
 ==============
 
-``flow/lib/detail_route.tcl`` runs the router for up to 64 iterations. Its first iteration took 32 minutes and
-left 16,223 violations, most of them end-of-line keep-outs, rechecks and shorts on M2::
+``flow/lib/detail_route.tcl`` runs the router for up to 64 iterations. The first iteration took 32 minutes and
+left 16,223 violations, most of them end-of-line keep-outs, rechecks and shorts on M2. The count fell to 1,933,
+1,279, 49 and 2, and the seventh iteration ended clean::
 
-    [INFO DRT-0267] cpu time = 04:01:13, elapsed time = 00:32:19, memory = 15089.28 (MB), peak = 16592.62 (MB)
     [INFO DRT-0199]   Number of violations = 16223.
+    [INFO DRT-0199]   Number of violations = 1933.
+    [INFO DRT-0199]   Number of violations = 1279.
+    [INFO DRT-0199]   Number of violations = 49.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 12:16:15, elapsed time = 01:41:33, memory = 15612.86 (MB), peak = 18305.62 (MB)
+    Total wire length = 310940 um.
+    Total number of vias = 541503.
 
-The second iteration was at 12,018 violations after 9 minutes. The stage was still running when this record was
-first written, so the routed figures, the GDS and the sign-off run follow in a later revision of this record.
+Signals use M2 to M7 (68, 141, 47, 35, 17 and 2 mm). ``flow/lib/final.tcl`` then fills every row with FILLER and
+FILLERxp5 cells of the three flavours (259,735 cells, since the placer matches each gap to its neighbours' implant),
+runs global_connect and writes 6_final.odb, 6_final.def and 6_final.v before extracting parasitics with the kit's
+rules. Decap cells were left out, because they carry M1 shapes that can break spacing to the routed wires. The GDS
+is streamed by KLayout with the kit's layer map and a technology file whose LEF paths count from the DEF's folder.
+The macros have no layout and stay empty cells (``GDS_ALLOW_EMPTY``)::
+
+    [WARNING] LEF Cell 'fakeregfile_128x64' ignored. Matches GDS_ALLOW_EMPTY.
+    [WARNING] LEF Cell 'fakeram7_128x64' ignored. Matches GDS_ALLOW_EMPTY.
+    [INFO] No orphan cells in the final layout
+
+The flow's own timing on the extracted layout (``6_final_timing.rpt``, one SPEF read for each corner):
+
+====== ====== ============== ============== ============= =============
+mode   corner setup WNS (ps) setup TNS (ps) hold WNS (ps) hold TNS (ps)
+====== ====== ============== ============== ============= =============
+func   SS     +16.0          0.0            +6.3          0.0
+func   FF     +299.5         0.0            +1.7          0.0
+shift  SS     +2064.4        0.0            +6.3          0.0
+shift  FF     +2562.7        0.0            +1.7          0.0
+====== ====== ============== ============== ============= =============
+
+Setup gained 16 ps from global route to the extracted layout. The worst setup paths are still the link timers of
+rx3, and the worst hold paths scan-in pins and the write data of reorder buffer 0.
+
+=================================== ===========================================
+figure                              routed block
+=================================== ===========================================
+standard cells (no taps, no fill)   51,133, of which 9,424 flip-flops and 3,090 delay cells
+standard-cell area                  7,670 um2 (macros 3,130 um2)
+Vt mix                              50,797 LVT, 336 SLVT
+utilization (cells, taps, macros)   57.3% of the core
+overflow at global route            0
+router violations                   0
+runtime, eight threads              tree 485 s, global route 359 s, detailed route 6,457 s, final 188 s, GDS 19 s
+=================================== ===========================================
+
+.. image:: pictures/r02_route.png
+   :width: 300
+
+The picture shows the routed and filled block from 6_final.def.
+
+Sign-off
+========
+
+``signoff run signoff/stub_router.toml -j 8 --out build/signoff/full`` was started on 6_final.odb and 6_final.gds,
+and its result follows in a later revision of this record.
 
 Open
 ====
 
-- detailed route, fill, the final views and the GDS, then the full sign-off run;
+- the full sign-off run;
 - the 2,309 delay cells on scan-in pins, which hold the scan hops between neighbouring flip-flops;
 - the runs record file of the sign-off command (``runs/signoff.csv``), which needs a run with ``--record``.
 

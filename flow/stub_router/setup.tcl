@@ -114,7 +114,8 @@ set congestion_iterations 50
 set route_iterations 64
 
 # fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the placer fills each gap with fill cells of its neighbours' Vt implant, so every flavour in the rows is listed
+set fill_cells [concat {*}[lmap flavour {L SL R} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
 
 # scan
 set scan_chains 8

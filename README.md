@@ -54,7 +54,7 @@ database. It takes about 12 minutes with four threads.
 | command | what it does |
 |---|---|
 | `make ci` | what CI runs |
-| `make synth`, `make floorplan`, `make place`, `make clock` | the flow up to a stage, in `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make clock`, `make grt`, `make route`, `make gds` | the flow up to a stage, in `build/flow` |
 | `make check-flow`, `make check-targets` | unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies; floorplan and scan targets |
 | `make model` | the Murphi models of the frame protocol and the output pipeline |
 
