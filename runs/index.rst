@@ -13,7 +13,7 @@ run   design                            stage          WNS (ps)   TNS (ps)  hold
 r01a  PIPELINES = 4                     placement      +0.6       0.0       not run   not run    not run   10,745
 r01b  PIPELINES = 3                     placement      -3.5       -17.6     not run   not run    not run   8,419
 r01c  PIPELINES = 2                     placement      -2.2       -5.6      not run   not run    not run   6,949
-r02   PIPELINES = 2, balanced tree      route          +16.0      0.0       +1.7      0          0 router  7,670
+r02   PIPELINES = 2, balanced tree      route          +16.0      0.0       +1.7      0          0         7,670
 ===== ================================= ============== ========== ========= ========= ========== ========= ============
 
 Records:
