@@ -4,7 +4,7 @@
 It takes module-local stubs from eight receive links, converts them to global coordinates through four transform
 tables, assigns each stub to one or two of three overlapping azimuth sectors, and sends every sector's stubs,
 sorted by bunch crossing, to two processing-board slots on six transmit links. It is built as an ASAP7 hard macro
-at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), one flat level with about 46,000 placed standard cells, four
+at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), one flat level with 51,133 standard cells, four
 fakeram7_128x64 tables and six fakeregfile_128x64 reorder buffers. The chip carries four instances.
 
 <img src="runs/pictures/r01_place_pipelines2.png" width="240" alt="placed stub_router: reorder buffers near the west edge, tables on the east edge">
@@ -14,32 +14,33 @@ pin lies, and the tables are flush with the east edge.
 
 ## Status
 
-The RTL, the testbench, the protocol models and the flow through the clock tree and global route are in place.
-The block has not been detail-routed, streamed or signed off yet, so it is **not signed off**. Figures below come from the runs named;
-the bench figures are from `signoff run signoff/stub_router.toml --only lock,design,bench,coverage,mutants` at
-commit `6f497e7`, where coverage reached 100% of lines and branches and the bench caught 30 of 30 drawn mutants and
-20 of 20 in control logic.
+The block has been taken from RTL to a routed, filled and streamed layout (run r02), and the first full run of
+`signoff run signoff/stub_router.toml` on it passed 28 checks, among them slack in both modes at every corner, DRC,
+LVS, static IR drop, clocks, equivalence and gate-level simulation. It is **not signed off**: `record` failed
+because `runs/signoff.csv` had no row yet, and the project's four-state reset check fails (`txN_last` is unknown
+for one cycle after reset). Both stand in `signoff/pending`. The bench figures are from the full run, at commit
+`e25e920`; the bench caught 30 of 30 drawn mutants and 20 of 20 in control logic, and covered 100% of lines and
+branches.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst slack -2.2 ps at placement, ideal clock; -0.03 ps after the clock tree and global route, with global-route parasitics | r01c, r02 |
-| hold | met at every corner, 8 ps uncertainty | +6.6 ps (SS) and +5.0 ps (FF) after global route, with global-route parasitics | r02 |
-| routing | no overflow before detailed routing | 0 overflow at global route | r02 |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +16.0 ps at SS, extracted | r02 |
+| hold | met in both modes at every corner, 8 ps uncertainty | +6.3 ps at SS, +1.7 ps at FF, extracted | r02 |
 | latency, pin to reorder buffer | at most 12 cycles | 11 (`latency_cycles`) | bench `latency` |
 | writes into one port | 1.0 per cycle | 1.0 (`port_write_rate`) | bench `burst` |
 | sustained workload | 0.2 stubs per link per cycle, no drops | 0.2 and 0 drops (`workload_link_rate`, `workload_drops`) | bench `workload` |
-| floorplan | 1.5:1, long edge west, 52% starting utilization | 114.48 x 171.72 um die, 51.4% at the floorplan, 53.5% placed | r01c |
-| port budgets | 400/450 ps links, 500 ps reset, 550 ps err | constraints accepted by `signoff --early` in both modes | CI |
-| SLVT share | at most 32% | 0.04% at placement | r01c |
-| RVT share after leakage recovery | at least 35% | not run | |
-| static IR drop | 2% per rail | not run | |
-| setup and hold, every mode and corner | met | not run on a routed layout | |
-| DRC, LVS | clean | not run | |
+| floorplan | 1.5:1, long edge west, 52% starting utilization | 114.48 x 171.72 um die, 51.5% at the floorplan | r01c |
+| port budgets | 400/450 ps links, 500 ps reset, 550 ps err | met, port registers 7.9 ps apart at SS | r02 |
+| SLVT share | at most 32% | 0.7% (336 of 51,133 cells) | r02 |
+| RVT share after leakage recovery | at least 35% | not run (the recovery ECO is open) | |
+| static IR drop | 2% per rail | 1.54% (10.8 mV) at 91.2 mW, an estimate on the macros' stated power | r02 |
+| DRC, LVS | clean | clean (the DRC deck ran on 44 of 216 windows, as signoff chooses) | r02 |
+| placed cells | about 50,000 | 51,133 routed, 9,424 flip-flops | r02 |
 
-Open: routing, streaming and the full sign-off run; the leakage recovery ECO; the RTL freeze. A known weakness
-(W1 of the design review) is listed there: the sector 1 port writes about 0.70 stubs per cycle when every pipeline
-holds a stub at all three sector heads.
-The memories have only a typical timing view, so every figure that rests on them is an estimate.
+Open: the `txN_last` reset fix in the tx output stage and the sector rotation weakness W1 of the design review
+(the sector 1 port writes about 0.70 stubs per cycle when every pipeline holds a stub at all three sector heads),
+both RTL changes, then the RTL freeze; the record row; the leakage recovery ECO and the hand-off views. The
+memories have only a typical timing view, so every figure that rests on them is an estimate.
 
 ## Building and testing
 
@@ -57,6 +58,7 @@ database. It takes about 12 minutes with four threads.
 | `make synth`, `make floorplan`, `make place`, `make clock`, `make grt`, `make route`, `make gds` | the flow up to a stage, in `build/flow` |
 | `make check-flow`, `make check-targets` | unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies; floorplan and scan targets |
 | `make model` | the Murphi models of the frame protocol and the output pipeline |
+| `make signoff` | the flow to GDS, the full `signoff` run and the own scripts |
 
 Every stage is redone when the content of its inputs changes. `build/` can be a link to a cache folder.
 
@@ -83,6 +85,20 @@ The kit ships Verilog models of its RVT cells only. Both simulations map every L
 the same cell and give each flip-flop a 20 ps clock-to-output delay (`tests/cells/`), because with zero-delay cells
 a register behind a deeper branch of the clock tree takes its neighbour's new value. The macros use the project's
 models in `tb/models/`.
+
+### Results on the routed database
+
+The scripts were run directly (not through make) on `6_final.odb` of run r02. Every chain shifts (eight chains of
+1,178 flip-flops, none inverting). SLVT is 0.7% of 51,133 cells and RVT 0%. Utilization is 56.7% of the core in
+cells and macros. With extracted parasitics:
+
+| corner | insertion, all 9,424 flip-flops | skew | 683 port registers | furthest from the mean |
+|---|---|---|---|---|
+| SS | 221.8 to 259.1 ps | 37.3 ps | 229.6 to 236.9 ps | 5.2 ps |
+| TT | 158.8 to 185.9 ps | 27.1 ps | 165.9 to 171.2 ps | 4.5 ps |
+| FF | 123.7 to 144.7 ps | 21.0 ps | 130.6 to 134.7 ps | 4.2 ps |
+
+The four-state reset check reads the synthesized netlist, so its result below stands for the routed block too.
 
 ### Results on the clock-tree database
 
