@@ -173,6 +173,15 @@ minutes. Every check passed except ``record``, because the runs file of the comm
             error run: runs/signoff.csv has no row for stub_router: run once with --record, and commit it
     SIGNOFF FAIL stub_router (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
+A second run with ``--record`` wrote the command's 18 main figures to ``runs/signoff.csv`` (the file is generated
+by that command) and then failed ``record`` only on the pending row that no longer covered a failure::
+
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/run: nothing fails under the pending row stub_router:record:run: remove the row
+            note: 18 figures were written to runs/signoff.csv, not compared
+
+The row was removed, and a third run judges the block against the recorded figures.
+
 Its own extraction gave the same slack as the flow's (ns):
 
 ====== ========= ========= ========= ========= ========= =========
@@ -192,8 +201,7 @@ Open
 ====
 
 - the 2,309 delay cells on scan-in pins, which hold the scan hops between neighbouring flip-flops;
-- the runs file of the sign-off command (``runs/signoff.csv``), which needs a run with ``--record``; until then
-  ``record`` stands in signoff/pending;
+- the third sign-off run, against the recorded figures;
 - the DRC deck ran on 44 of the 216 windows, as the command chooses at this die size;
 - the hand-off views (LEF, Liberty written in one session a corner, SPEF, SDC) and the leakage recovery ECO.
 
