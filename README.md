@@ -17,8 +17,9 @@ pin lies, and the tables are flush with the east edge.
 The block has been taken from RTL to a routed, filled and streamed layout (run r02), and the first full run of
 `signoff run signoff/stub_router.toml` on it passed 28 checks, among them slack in both modes at every corner, DRC,
 LVS, static IR drop, clocks, equivalence and gate-level simulation. It is **not signed off**: `record` failed
-because `runs/signoff.csv` had no row yet, and the project's four-state reset check fails (`txN_last` is unknown
-for one cycle after reset). Both stand in `signoff/pending`. The bench figures are from the full run, at commit
+because `runs/signoff.csv` had no row yet (a second run with `--record` has since written it, and `record` compares
+against it from the next run), and the project's four-state reset check fails (`txN_last` is unknown for one cycle
+after reset), which stands in `signoff/pending`. The bench figures are from the full run, at commit
 `e25e920`; the bench caught 30 of 30 drawn mutants and 20 of 20 in control logic, and covered 100% of lines and
 branches.
 
@@ -39,7 +40,7 @@ branches.
 
 Open: the `txN_last` reset fix in the tx output stage and the sector rotation weakness W1 of the design review
 (the sector 1 port writes about 0.70 stubs per cycle when every pipeline holds a stub at all three sector heads),
-both RTL changes, then the RTL freeze; the record row; the leakage recovery ECO and the hand-off views. The
+both RTL changes, then the RTL freeze; the leakage recovery ECO and the hand-off views. The
 memories have only a typical timing view, so every figure that rests on them is an estimate.
 
 ## Building and testing
