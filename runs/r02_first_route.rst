@@ -10,8 +10,8 @@ and the FF corner for hold, both loaded in one session, with the macros' typical
 Clock tree
 ==========
 
-The first tree (4_clock at commit ``beefbe0``) met setup by 0.13 ps and needed 3,092 delay cells for hold. Its own
-log showed where the arrivals went::
+The first tree (4_clock at commit ``beefbe0``) met setup by 0.13 ps, and its hold repair grew the cell area by
+3.0%. Its own log showed where the arrivals went::
 
     [INFO CTS-0011]  Clock net "clk" for macros has 97 sinks.
     [INFO CTS-0011]  Clock net "clk_regs" for registers has 4297 sinks.
@@ -23,8 +23,8 @@ as it does for macros, and balances that tree against the register tree only coa
 from 185 to 286 ps, so the gated registers were clocked from 300 to 374 ps while the free registers sat at 347 to
 360 ps. The macros' clock pins had been joined to the nearest leaf net after the tree. That search also matched the
 gate tree's leaves (table 1 landed on one, at 286 ps), and each macro clock pin loads 25 fF, which slowed the shared
-leaf. The reorder buffers were therefore clocked at 392 to 403 ps, about 40 ps after the registers that write them,
-against 50 ps of hold at every one of their inputs.
+leaf. The reorder buffers were therefore clocked at 392 to 403 ps, 36 to 47 ps after the mean of the free registers
+and later still against the gated port registers that write them, while every macro input needs 50 ps of hold.
 
 Two steps after the tree builder fix this in ``flow/stub_router/clock.tcl``. Each macro clock pin gets a BUFx12 of
 its own, fed from the branch above its nearest register leaf whose arrival clocks the macro about 80 ps before the
@@ -53,8 +53,8 @@ FF), against -87.8 ps and -49.4 ns, and inserted 2,785 delay cells::
     final |       0 |    2785 |            0 |    +2.7% |   5.004 |   0.000 | g_pipeline[1].u_transform_pipeline.s6_phi[4]$_DFF_P_/SI
 
 None of them now drives a macro pin directly. Of the 2,785, 2,159 drive only scan-in pins and 150 more drive a
-scan-in pin among others, and global route added 305 more, so the block carries 3,090 delay cells, about as many
-as before. The count is set by the scan hops, whose hold is repaired with ``scan_en`` free, and not by the macros,
+scan-in pin among others, and global route added 305 more, so the block carries 3,090 delay cells, and hold repair
+again grew the area by 3.0% in all (2.7% at the tree and 0.3% at global route). The count is set by the scan hops, whose hold is repaired with ``scan_en`` free, and not by the macros,
 so balancing the tree moved the worst hold endpoints off the macros without saving cells.
 
 The tree stage ends with setup at +0.07 ps, and legalization after repair leaves hold at -6.3 ps on one scan-in
