@@ -180,7 +180,14 @@ by that command) and then failed ``record`` only on the pending row that no long
             fail pending/run: nothing fails under the pending row stub_router:record:run: remove the row
             note: 18 figures were written to runs/signoff.csv, not compared
 
-The row was removed, and a third run judges the block against the recorded figures.
+The row was removed. The third run, on the same database and GDS, judged the block against the recorded figures
+and passed every check that applies::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS stub_router: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own scripts were not run in this record. The four-state reset simulation still stands in
+signoff/pending (``reset_x``), so the block is not signed off until that script passes too.
 
 Its own extraction gave the same slack as the flow's (ns):
 
@@ -201,7 +208,7 @@ Open
 ====
 
 - the 2,309 delay cells on scan-in pins, which hold the scan hops between neighbouring flip-flops;
-- the third sign-off run, against the recorded figures;
+- the project's own scripts (``make own-checks``) on 6_final.odb, and the ``reset_x`` miss in signoff/pending;
 - the DRC deck ran on 44 of the 216 windows, as the command chooses at this die size;
 - the hand-off views (LEF, Liberty written in one session a corner, SPEF, SDC) and the leakage recovery ECO.
 
