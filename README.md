@@ -14,14 +14,13 @@ pin lies, and the tables are flush with the east edge.
 
 ## Status
 
-The block has been taken from RTL to a routed, filled and streamed layout (run r02), and the first full run of
-`signoff run signoff/stub_router.toml` on it passed 28 checks, among them slack in both modes at every corner, DRC,
-LVS, static IR drop, clocks, equivalence and gate-level simulation. It is **not signed off**: `record` failed
-because `runs/signoff.csv` had no row yet (a second run with `--record` has since written it, and `record` compares
-against it from the next run), and the project's four-state reset check fails (`txN_last` is unknown for one cycle
-after reset), which stands in `signoff/pending`. The bench figures are from the full run, at commit
-`e25e920`; the bench caught 30 of 30 drawn mutants and 20 of 20 in control logic, and covered 100% of lines and
-branches.
+The block has been taken from RTL to a routed, filled and streamed layout (run r02). The third run of
+`signoff run signoff/stub_router.toml` on it gave SIGNOFF PASS: 29 checks passed, among them slack in both modes at
+every corner, DRC, LVS, static IR drop, clocks, equivalence, gate-level simulation and record, and 5 had nothing to
+judge. The block is still **not signed off**, because the project's four-state reset check fails (`txN_last` is
+unknown for one cycle after reset), which stands in `signoff/pending`. The bench figures are from that run, at
+commit `e25e920`; the bench caught 30 of 30 drawn mutants and 20 of 20 in control logic, and covered 100% of lines
+and branches.
 
 | target | specification | measured | run |
 |---|---|---|---|
