@@ -5,8 +5,9 @@ Design review
 The plan of the stub router was reviewed against its requirements before design work started, by working
 concrete cases through it and recomputing its budgets. A second reading of the plan later added five cases on the
 frame protocol (P1 to P5), the protocol models found three more (X1 to X3), and a probe of the testbench found one
-weakness (W1). Every finding but W1 was fixed in the plan or the specification before or while the RTL was
-written. The last column names the testbench run (``+test=NAME``) or the implementation run that covers it.
+weakness (W1), which a later bench run showed to be the input limit of the burst it was seen in. Every other
+finding was fixed in the plan or the specification before or while the RTL was written. The last column names the
+testbench run (``+test=NAME``) or the implementation run that covers it.
 
 ========= ============================================================== ======== ============================================================== ==================================
 finding   failing case                                                   severity fix                                                            covered by
@@ -65,8 +66,10 @@ X2        The message model: a link disabled before the window opens     serious
 X3        The message model: after a skip of exactly eight frames, a     minor    None possible with three frame bits in a stub. The sender      ``silent_link``
           stub sent ahead of the new marker matches e and is admitted             must send the marker of a new frame first. The substitute
           into the older frame.                                                   markers of the skip set ``err``.
-W1        A probe of the bench: when every pipeline holds a stub at the  minor    Open. The sustained workload is not affected (0.2 stubs per    no pass or fail test yet
-          head of all three sector FIFOs, the sector left out rotates             link per cycle, no drops). A choice of the left-out sector
-          every cycle, so the sector 1 port writes about 0.70 stubs per           by port demand would remove it.
-          cycle.
+W1        A probe of the bench: when every pipeline holds a stub at the  minor    Not a fault of the design. The 0.70 was the input limit of     ``burst``
+          head of all three sector FIFOs, the sector left out rotates             that burst: a third of its stubs are in sector 1, and each
+          every cycle, so the sector 1 port writes about 0.70 stubs per           pipeline takes one stub per cycle. A burst whose every stub
+          cycle.                                                                  holds sector 1 and sector 0 or 2 gives the sector 1 port 96
+                                                                                  writes in 99 edges, and the bench requires 0.95. No RTL
+                                                                                  change.
 ========= ============================================================== ======== ============================================================== ==================================

@@ -194,6 +194,18 @@
     end
     push_light_frame(first + 4, 6, 3, 8'hFF, FATE_MUST);
     wait_frame_done(first + 4, 8000);
+
+    // port 3 oversubscribed by stubs that also hold sector 0 or 2, so that
+    // the three sector heads of each pipeline compete for its two outputs
+    for (int l = 0; l < LINKS; l++) begin
+      for (int j = 0; j < 12; j++) push_stub(l, new_stub(l, first + 5, j % BINS, (j % 2 == 0) ? 3 : 6, FATE_MUST), 0, 2, TAG_BURST);
+      push_marker(l, first + 5, COUNT_NONE, 0);
+    end
+    wait_frame_done(first + 5, 8000);
+    mixed = burst_rate(first + 5, 3, TAG_BURST, 1, written, span);
+    note($sformatf("port 3 wrote %0.4f stubs per cycle with sectors 0 and 2 oversubscribed too", mixed));
+    if (written != 96) fail($sformatf("port 3 wrote %0d stubs of the three-sector burst, expected 96", written));
+    if (mixed < 0.95) fail($sformatf("port 3 wrote %0.4f stubs per cycle with sectors 0 and 2 oversubscribed too, below one write per cycle", mixed));
     check_counters_plain();
   endtask
 
