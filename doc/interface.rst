@@ -50,10 +50,10 @@ Each port is driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF.
 Reset
 -----
 
-With ``rst_n`` first sampled low at edge R and first sampled high again at edge X, every ``rxN_ready`` and
-``txN_valid`` is low after edge R + 1. Receive words transferred up to edge R + 1 are discarded. ``rxN_ready`` rises
-at edge X + 2 at the earliest. The minimum reset is one edge with ``rst_n`` low. The tables keep their contents
-over reset only as far as the macros do, and must be written after power-up.
+With ``rst_n`` first sampled low at edge R and first sampled high again at edge X, every ``rxN_ready``,
+``txN_valid`` and ``txN_last`` is low after edge R + 1. Receive words transferred up to edge R + 1 are discarded.
+``rxN_ready`` rises at edge X + 2 at the earliest. The minimum reset is one edge with ``rst_n`` low. The tables keep
+their contents over reset only as far as the macros do, and must be written after power-up.
 
 
 Registers

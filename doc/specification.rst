@@ -361,8 +361,8 @@ and reorder buffer contents and data registers are not, so the tables must be wr
 
 With ``rst_n`` first sampled low at edge R and first sampled high again at edge X:
 
-- every ``rxN_ready`` and ``txN_valid`` is low after edge R + 1, cleared from the pin register a cycle ahead of the
-  units;
+- every ``rxN_ready``, ``txN_valid`` and ``txN_last`` is low after edge R + 1, cleared from the pin register a
+  cycle ahead of the units;
 - the units are held in reset at every edge from R + 2 to X + 1;
 - an item transferred on rx up to edge R + 1 is discarded by the reset;
 - ``rxN_ready`` rises at edge X + 2 at the earliest, so the first transfer after reset is at edge X + 3;

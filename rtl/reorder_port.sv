@@ -371,9 +371,16 @@ module reorder_port
   end
 
   always_ff @(posedge clk) begin
+    if (!reset_pin_n | !reset_n) begin
+      tx_last <= 1'b0;
+    end else if (output_load) begin
+      tx_last <= spare_valid ? spare_last : upstream_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (output_load) begin
       tx_data <= spare_valid ? spare_data : upstream_data;
-      tx_last <= spare_valid ? spare_last : upstream_last;
     end
   end
 
