@@ -49,7 +49,7 @@ FINAL_INPUTS := flow/lib/load.tcl flow/lib/final.tcl flow/lib/report.tcl constra
 .PHONY: help synth floorplan place clock grt route gds ci-flow check-flow check-targets test-check-flow test-check-targets early clean-flow FORCE
 
 help:
-	@echo "make synth | floorplan | place | clock | grt | route | gds | ci-flow | check-flow | check-targets | test-check-flow | test-check-targets | early | clean-flow"
+	@echo "make synth | floorplan | place | clock | grt | route | gds | views | ci-flow | check-flow | check-targets | test-check-flow | test-check-targets | early | clean-flow"
 	@echo "make signoff | own-checks | scan-shift | reset-x | vt-shares | utilization | clock-skew | test-own-checks"
 	@echo "variables: PIPELINES=2..4 (overrides the rtl), THREADS=$(THREADS), FLOW_DIR=$(FLOW_DIR), RECORD=1 (signoff), VT_ECO=1 (vt-shares)"
 
@@ -150,6 +150,36 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
 	  -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py
+
+# hand-off views of the routed block
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_CORNERS := SS TT FF
+VIEWS_SETUP := $(call setup_hash,kit views|timing views)
+VIEWS_INPUTS := flow/lib/load.tcl flow/lib/timing_model.tcl flow/lib/abstract.tcl constraints/func.sdc
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/stub_router_$(corner).lib) \
+  $(addprefix $(VIEWS_DIR)/stub_router.,lef v sdc spef gds)
+
+.PHONY: views
+views: $(VIEWS)
+
+$(FLOW_DIR)/views.inputs: INPUTS = $(VIEWS_INPUTS)
+$(FLOW_DIR)/views.inputs: SETUP = $(VIEWS_SETUP)
+
+$(VIEWS_DIR)/stub_router_%.lib: $(FLOW_DIR)/views.inputs $(FLOW_DIR)/6_final.odb
+	@VIEW_CORNER=$* $(RUN) views_$* $(OPENROAD) flow/lib/timing_model.tcl
+
+# abstract, netlist and constraints from one session
+$(addprefix $(VIEWS_DIR)/stub_router.,lef v sdc) &: $(FLOW_DIR)/views.inputs $(FLOW_DIR)/6_final.odb
+	@$(RUN) views_abstract $(OPENROAD) flow/lib/abstract.tcl
+
+# the final stage writes the parasitics with its database
+$(VIEWS_DIR)/stub_router.spef: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/6_final.spef $@
+
+$(VIEWS_DIR)/stub_router.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # checks on the placed database, every run
 check-flow: $(FLOW_DIR)/3_scan.odb

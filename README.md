@@ -58,9 +58,53 @@ database. It takes about 12 minutes with four threads.
 | `make synth`, `make floorplan`, `make place`, `make clock`, `make grt`, `make route`, `make gds` | the flow up to a stage, in `build/flow` |
 | `make check-flow`, `make check-targets` | unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies; floorplan and scan targets |
 | `make model` | the Murphi models of the frame protocol and the output pipeline |
+| `make views` | the hand-off views of the routed block, in `build/flow/views` |
 | `make signoff` | the flow to GDS, the full `signoff` run and the own scripts |
 
 Every stage is redone when the content of its inputs changes. `build/` can be a link to a cache folder.
+
+### Hand-off views
+
+`make views` writes the views that chip integration takes from the routed block into `views/` of the flow folder.
+They are read from `6_final.odb` and the files that the final stage writes with it, and the database is never
+written. The target is redone when the content of its scripts, of `constraints/func.sdc` or of the setup paragraphs
+that it reads changes.
+
+| file | contents | written by |
+|---|---|---|
+| `stub_router.lef` | die size, the shapes of every pin, and an obstruction over each occupied layer | `write_abstract_lef -bloat_occupied_layers` |
+| `stub_router_SS.lib`, `stub_router_TT.lib`, `stub_router_FF.lib` | timing model at each corner | `write_timing_model`, one OpenROAD session a corner |
+| `stub_router.v` | final netlist without fill and tap cells | `write_verilog` |
+| `stub_router.spef` | extracted parasitics | copy of `6_final.spef` |
+| `stub_router.sdc` | functional constraints with the reference register of the port budgets written out, so that they read without the `sdc.tcl` of `signoff` | `write_sdc` after `constraints/func.sdc`, with both sign-off corners loaded |
+| `stub_router.gds` | streamed layout | copy of `6_final.gds` |
+
+Each timing model is written with only its own corner's libraries loaded, because with several corners loaded the
+fast model takes the slow clock-to-output. The models are written from the functional constraints without their
+driving cells and loads, because `write_timing_model` counts them into every arc. The 10 fF port load alone added
+27 ps to the clock-to-output of `tx0_data[0]` at SS and 10 fF to the capacitance of every input. The kit's
+extraction rules hold one corner, so every model reads the same parasitics. The models carry no OCV derate (at SS
+and 10 fF, `tx0_data[0]` reads 396 ps in the model and 417 ps in flat timing with the 5% derates). They rest on the
+typical view of the memories, so their figures are estimates. In functional mode `scan_en` is held low, so it has
+no arc, and no model of shift mode is written. Each model gives 10,697 um2 as the area of the block, not the die's
+19,658 um2, and lists `VDD` and `VSS` as plain input pins.
+
+The views of run r02 were written from a copy of its final database in about six minutes with four threads. The
+LEF is 114.48 x 171.72 um and holds 704 pins (702 signal ports, `VDD` and `VSS`), each with the same shapes as in
+the DEF. Its obstructions cover M1 to M7 from x = 0 to 113.4 um, so the east core margin of 1.08 um is left open
+to routing at the top. In every model `clk` has its clock-tree paths and 700 of the 701 other signal ports have
+timing arcs.
+
+| corner | `tx0_data[0]` clock-to-output, rising, at 1.44 / 11.52 fF | clock-tree path, min to max | `rx0_data[0]` setup / hold |
+|---|---|---|---|
+| SS | 373.1 / 399.7 ps | 173.7 to 283.9 ps | -159.3 / 188.0 ps |
+| TT | 277.5 / 294.9 ps | 135.0 to 213.2 ps | -128.1 / 148.6 ps |
+| FF | 222.7 / 235.0 ps | 112.7 to 173.0 ps | -108.7 / 124.9 ps |
+
+The netlist, parasitics and constraints were read back into OpenROAD at SS and at FF, one corner a session, and
+the constraints gave no warning. They gave the slack that sign-off gave, +16.0 ps of setup and +6.3 ps of hold at SS and +1.7 ps
+of hold at FF. Only setup at FF differs, with +296.1 ps against sign-off's +297.5 ps. That path starts at
+`tx1_ready`, and sign-off chooses the reference register at each corner alone.
 
 ## Own sign-off scripts
 
