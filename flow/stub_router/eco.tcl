@@ -1,49 +1,37 @@
-# leakage recovery: cells with slack to spare move to RVT, the slowest flavour, until the
-# specification's share is reached; a swap that costs setup or hold below the margins is undone
-set rvt_target 0.35
-set setup_spare 80
-set hold_spare 20
+# leakage recovery: cells move to RVT in rounds of falling slack, and settle undoes every swap that
+# takes an end below the floors in either mode at any corner
+set eco_flavour R
+set eco_setup_floor 10
+set eco_hold_floor 1
+set eco_thresholds {300 200 150 100 70 50 35 25}
+set eco_settle_passes 30
 
-proc flavour_twin {master flavour} {
-  regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] "_ASAP7_75t_$flavour" name
-  return [[ord::get_db] findMaster $name]
+# an undo is credited with a fifth of the cell's delay on the path, since RVT is about a quarter
+# slower than LVT at SS; a flip-flop's setup time grows by about 5 ps
+set eco_recovery 0.2
+set eco_flop_setup_cost 5
+
+set candidates [recovery_candidates $eco_flavour]
+puts "[llength $candidates] candidate cells"
+report_recovery "before recovery"
+
+# start slack of both modes, where it lies under the floors already
+file delete $stage_dir/7_eco_timing.rpt
+record_start_slack
+use_mode shift
+record_start_slack
+use_mode func
+
+foreach threshold $eco_thresholds {
+  recovery_round $candidates $eco_flavour $threshold
 }
 
-proc instance_slack {inst side} {
-  set worst 1e9
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-    set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
-    if {$slack ne "INF" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
+use_mode shift
+set shift_failing [settle]
+report_mode_timing $stage_dir/7_eco_timing.rpt shift
+use_mode func
+set func_failing [settle]
+report_mode_timing $stage_dir/7_eco_timing.rpt func
+if {$shift_failing || $func_failing} {
+  error "ends stay under the floors: $func_failing in func, $shift_failing in shift"
 }
-
-set cells 0
-set rvt 0
-set candidates {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} continue
-  incr cells
-  if {[string match *_ASAP7_75t_R [$master getName]]} {
-    incr rvt
-  } elseif {[flavour_twin $master R] ne "NULL"} {
-    lappend candidates [list [instance_slack $inst max] $inst]
-  }
-}
-puts [format "rvt share before recovery %.1f %%" [expr {100.0 * $rvt / $cells}]]
-
-foreach entry [lsort -real -decreasing -index 0 $candidates] {
-  lassign $entry slack inst
-  if {$rvt >= $rvt_target * $cells || $slack < $setup_spare} break
-  set original [$inst getMaster]
-  $inst swapMaster [flavour_twin $original R]
-  if {[instance_slack $inst max] < $setup_spare / 2 || [instance_slack $inst min] < $hold_spare} {
-    $inst swapMaster $original
-  } else {
-    incr rvt
-  }
-}
-puts [format "rvt share after recovery %.1f %%" [expr {100.0 * $rvt / $cells}]]
