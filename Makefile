@@ -328,3 +328,39 @@ test-clock-skew: $(CLOCKED_DB)
 	fi
 	@grep -E '^corner|FAIL' $(CHECK_LOGS)/fault_clock_skew.log
 	@echo "clock_skew failed on the late port register, as it must"
+
+# leakage recovery as an ECO on the routed database: cells move between Vt flavours of one footprint,
+# so the wires stay and only the stream is written again
+ECO_DIR := $(FLOW_DIR)/eco
+ECO_RUN := scripts/run_stage.sh $(ECO_DIR)/logs
+ECO_SETUP := $(call setup_hash,kit views|timing views|routed timing)
+ECO_INPUTS := flow/lib/load.tcl flow/lib/report.tcl flow/lib/eco_leakage.tcl $(DESIGN_DIR)/eco.tcl \
+  constraints/func.sdc constraints/shift.sdc
+
+.PHONY: eco signoff-eco
+
+eco: $(ECO_DIR)/7_eco.gds
+	@grep -E "^(before|after) recovery" $(ECO_DIR)/logs/7_eco.log
+	@CHECK_DB=$(ECO_DIR)/7_eco.odb VT_ECO=1 $(ECO_RUN) vt_shares $(OPENROAD) scripts/vt_shares.tcl
+	@tail -n 2 $(ECO_DIR)/logs/vt_shares.log
+
+$(ECO_DIR)/7_eco.inputs: INPUTS = $(ECO_INPUTS)
+$(ECO_DIR)/7_eco.inputs: SETUP = $(ECO_SETUP)
+
+# the def and netlist are written by the same run, from the final stage's database and parasitics
+$(ECO_DIR)/7_eco.odb: $(ECO_DIR)/7_eco.inputs $(FLOW_DIR)/6_final.odb
+	@ECO_START=$(FLOW_DIR)/6_final STAGE_DIR=$(ECO_DIR) $(ECO_RUN) 7_eco $(OPENROAD) flow/lib/eco_leakage.tcl
+
+$(ECO_DIR)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(ECO_DIR)
+
+$(ECO_DIR)/7_eco.gds: $(ECO_DIR)/7_eco.odb $(ECO_DIR)/klayout.lyt
+	@GDS_ALLOW_EMPTY='fake.*' $(ECO_RUN) 7_gds klayout -zz -rd design_name=stub_router \
+	  -rd in_def=$(ECO_DIR)/7_eco.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py
+
+signoff-eco: eco
+	signoff run signoff/stub_router_eco.toml -D flow=$(FLOW_DIR) -j 8 $(if $(RECORD),--record)
