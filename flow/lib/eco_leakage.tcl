@@ -189,9 +189,17 @@ proc settle {} {
     foreach entry $setup_ends {
       lassign $entry shortfall cells
       set recovered 0.0
-      # this round's cells go first, since the earlier rounds held the floors without them
-      set order [lmap cell $cells {list {*}$cell [expr {[lindex $cell 1] + ([dict exists $::round [lindex $cell 0]] ? 1e6 : 0)}]}]
-      foreach cell [lsort -real -decreasing -index 2 $order] {
+      # the earlier rounds held the floors, so this round's cells are undone first and alone
+      set latest {}
+      foreach cell $cells {
+        if {[dict exists $::round [lindex $cell 0]]} {
+          lappend latest $cell
+        }
+      }
+      if {[llength $latest]} {
+        set cells $latest
+      }
+      foreach cell [lsort -real -decreasing -index 1 $cells] {
         lassign $cell inst delay
         if {$recovered >= $shortfall || ![dict exists $::original $inst]} continue
         undo $inst

@@ -7,19 +7,21 @@ set eco_thresholds {300 200 150 100 70 50 35 25}
 set eco_settle_passes 30
 
 # an undo is credited with a fifth of the cell's delay on the path, since RVT is about a quarter
-# slower than LVT at SS; a flip-flop's setup time grows by about 5 ps
+# slower than LVT at SS; the SDFH setup time grows by up to 11 ps in RVT
 set eco_recovery 0.2
-set eco_flop_setup_cost 5
+set eco_flop_setup_cost 10
 
 set candidates [recovery_candidates $eco_flavour]
 puts "[llength $candidates] candidate cells"
 report_recovery "before recovery"
 
 # start slack of both modes, where it lies under the floors already
-file delete $stage_dir/7_eco_timing.rpt
+file delete $stage_dir/7_eco_start_timing.rpt $stage_dir/7_eco_timing.rpt
 record_start_slack
+report_mode_timing $stage_dir/7_eco_start_timing.rpt func
 use_mode shift
 record_start_slack
+report_mode_timing $stage_dir/7_eco_start_timing.rpt shift
 use_mode func
 
 foreach threshold $eco_thresholds {
