@@ -376,9 +376,9 @@ Floorplan and clocking
 
 The core is a 1.5:1 rectangle with its long edge on the west, at 52% starting utilization of standard cells and
 macros over the core area. The macros take 4 x 361.2 + 6 x 280.9 = 3,130 um2. At PIPELINES = 2 the synthesized
-netlist, with its flip-flops swapped to scan flip-flops, holds 6,673 um2 of standard cells, so the cells and macros
-take 9,803 um2 and need 18,850 um2 of core at 52%. On the placement grid the core is 112.32 x 169.56 um (19,045 um2,
-51.5%) in a die of 114.48 x 171.72 um.
+netlist, with its flip-flops swapped to scan flip-flops, holds 6,662 um2 of standard cells, so the cells and macros
+take 9,792 um2 and need 18,830 um2 of core at 52%. On the placement grid the core is 111.78 x 168.75 um (18,863 um2,
+51.9%) in a die of 113.94 x 170.91 um.
 
 The link I/O column is 14 um wide. The two reorder buffer columns stand 14 um apart, because the channel between
 them carries the pins of the odd buffers and the rx buses. Every macro has a halo of 1.08 um and a channel of

@@ -14,6 +14,7 @@ r01a  PIPELINES = 4                     placement      +0.6       0.0       not 
 r01b  PIPELINES = 3                     placement      -3.5       -17.6     not run   not run    not run   8,419
 r01c  PIPELINES = 2                     placement      -2.2       -5.6      not run   not run    not run   6,949
 r02   PIPELINES = 2, balanced tree      route          +16.0      0.0       +1.7      0          0         7,670
+r03   frozen RTL, make signoff          route          +7.0       0.0       +0.4      0          0         7,682
 ===== ================================= ============== ========== ========= ========= ========== ========= ============
 
 Records:
@@ -21,3 +22,5 @@ Records:
 - ``r01_pipelines.rst``: trial synthesis and placement at each setting of PIPELINES, which set it to 2.
 - ``r02_first_route.rst``: the clock tree balanced against the macros and clock gates, the first global and
   detailed route, the GDS and the first full sign-off run.
+- ``r03_signoff.rst``: the last RTL changes, the RTL freeze and one ``make signoff`` from a clean clone, which
+  gave SIGNOFF PASS with every own script passing.

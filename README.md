@@ -4,43 +4,42 @@
 It takes module-local stubs from eight receive links, converts them to global coordinates through four transform
 tables, assigns each stub to one or two of three overlapping azimuth sectors, and sends every sector's stubs,
 sorted by bunch crossing, to two processing-board slots on six transmit links. It is built as an ASAP7 hard macro
-at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), one flat level with 51,133 standard cells, four
+at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), one flat level with 51,308 standard cells, four
 fakeram7_128x64 tables and six fakeregfile_128x64 reorder buffers. The chip carries four instances.
 
-<img src="runs/pictures/r01_place_pipelines2.png" width="240" alt="placed stub_router: reorder buffers near the west edge, tables on the east edge">
+<img src="runs/pictures/r03_route.png" width="240" alt="routed stub_router: reorder buffers in two staggered columns near the west edge, tables on the east edge">
 
-The placed block (run r01c): the reorder buffers stand in two staggered columns near the west edge, where every link
+The routed block (run r03): the reorder buffers stand in two staggered columns near the west edge, where every link
 pin lies, and the tables are flush with the east edge.
 
 ## Status
 
-The block has been taken from RTL to a routed, filled and streamed layout (run r02). The third run of
-`signoff run signoff/stub_router.toml` on it gave SIGNOFF PASS: 29 checks passed, among them slack in both modes at
-every corner, DRC, LVS, static IR drop, clocks, equivalence, gate-level simulation and record, and 5 had nothing to
-judge. The block is still **not signed off**, because the project's four-state reset check fails (`txN_last` is
-unknown for one cycle after reset), which stands in `signoff/pending`. The bench figures are from that run, at
-commit `e25e920`; the bench caught 30 of 30 drawn mutants and 20 of 20 in control logic, and covered 100% of lines
-and branches.
+The RTL is frozen at commit `6c31193`. Later RTL changes need a reason from a report, a review or a failing test.
+
+One `make signoff RECORD=1 THREADS=8` from a clean clone of that commit (run r03) built the routed, scanned and
+streamed block, and `signoff run signoff/stub_router.toml` on it gave **SIGNOFF PASS**: 28 checks passed, among them
+slack in both modes at SS, TT and FF, DRC, LVS, static IR drop, clocks, equivalence to the RTL, gate-level
+simulation of both netlists, coverage (100% of lines and branches) and mutants (30 of 30, and 20 of 20 in control
+logic), and 6 had nothing to judge. Every own script passed on the same build. `runs/signoff.csv` holds the figures
+of that run. The memories have only a typical timing view, so every figure that rests on them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +16.0 ps at SS, extracted | r02 |
-| hold | met in both modes at every corner, 8 ps uncertainty | +6.3 ps at SS, +1.7 ps at FF, extracted | r02 |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +7.0 ps at SS, extracted | r03 |
+| hold | met in both modes at every corner, 8 ps uncertainty | +7.8 ps at SS, +0.4 ps at FF, extracted | r03 |
 | latency, pin to reorder buffer | at most 12 cycles | 11 (`latency_cycles`) | bench `latency` |
 | writes into one port | 1.0 per cycle | 1.0 (`port_write_rate`) | bench `burst` |
 | sustained workload | 0.2 stubs per link per cycle, no drops | 0.2 and 0 drops (`workload_link_rate`, `workload_drops`) | bench `workload` |
-| floorplan | 1.5:1, long edge west, 52% starting utilization | 114.48 x 171.72 um die, 51.5% at the floorplan | r01c |
-| port budgets | 400/450 ps links, 500 ps reset, 550 ps err | met, port registers 7.9 ps apart at SS | r02 |
-| SLVT share | at most 32% | 0.7% (336 of 51,133 cells) | r02 |
-| RVT share after leakage recovery | at least 35% | not run (the recovery ECO is open) | |
-| static IR drop | 2% per rail | 1.54% (10.8 mV) at 91.2 mW, an estimate on the macros' stated power | r02 |
-| DRC, LVS | clean | clean (the DRC deck ran on 44 of 216 windows, as signoff chooses) | r02 |
-| placed cells | about 50,000 | 51,133 routed, 9,424 flip-flops | r02 |
+| floorplan | 1.5:1, long edge west, 52% starting utilization | 113.94 x 170.91 um die, 51.9% at the floorplan | r03 |
+| port budgets | 400/450 ps links, 500 ps reset, 550 ps err | met, port registers within 8.0 ps of the mean at SS | r03 |
+| SLVT share | at most 32% | 0.7% of 51,308 cells | r03 |
+| RVT share after leakage recovery | at least 35% | see the leakage recovery below | |
+| static IR drop | 2% per rail | 1.25% (8.8 mV, VSS) at 91.2 mW, an estimate on the macros' stated power | r03 |
+| DRC, LVS | clean | clean (the DRC deck ran on 44 of 216 windows, as signoff chooses) | r03 |
+| placed cells | about 50,000 | 51,308 routed, 9,424 flip-flops | r03 |
 
-Open: the `txN_last` reset fix in the tx output stage and the sector rotation weakness W1 of the design review
-(the sector 1 port writes about 0.70 stubs per cycle when every pipeline holds a stub at all three sector heads),
-both RTL changes, then the RTL freeze; the leakage recovery ECO and the hand-off views. The
-memories have only a typical timing view, so every figure that rests on them is an estimate.
+Open: hold at FF is met by only 0.4 ps (table 3, `addr_in[5]`), and the `rtl` check rests on random simulation
+for two register bits (`config_word[30]`, `config_word[31]`). See `runs/r03_signoff.rst`.
 
 ## Building and testing
 
@@ -130,62 +129,26 @@ the same cell and give each flip-flop a 20 ps clock-to-output delay (`tests/cell
 a register behind a deeper branch of the clock tree takes its neighbour's new value. The macros use the project's
 models in `tb/models/`.
 
-### Results on the routed database
+### Results of run r03
 
-The scripts were run directly (not through make) on `6_final.odb` of run r02. Every chain shifts (eight chains of
-1,178 flip-flops, none inverting). SLVT is 0.7% of 51,133 cells and RVT 0%. Utilization is 56.7% of the core in
-cells and macros. With extracted parasitics:
+`make signoff` ran every script on the build of run r03 (`6_final.odb`, and `1_synth.v` for the reset). Every chain
+shifts (eight chains of 1,178 flip-flops, none inverting, 9,424 in all). No control output is unknown from edge
+R + 2 to R + 501 with `rst_n` low at three edges. SLVT is 0.7% of 51,308 cells, LVT 99.3% and RVT 0%. The core is
+111.78 x 168.75 um (1.510:1), with 51.9% utilization at the floorplan and 57.3% at the end. With extracted parasitics:
 
 | corner | insertion, all 9,424 flip-flops | skew | 683 port registers | furthest from the mean |
 |---|---|---|---|---|
-| SS | 221.8 to 259.1 ps | 37.3 ps | 229.6 to 236.9 ps | 5.2 ps |
-| TT | 158.8 to 185.9 ps | 27.1 ps | 165.9 to 171.2 ps | 4.5 ps |
-| FF | 123.7 to 144.7 ps | 21.0 ps | 130.6 to 134.7 ps | 4.2 ps |
+| SS | 219.9 to 251.0 ps | 31.1 ps | 231.9 to 237.3 ps | 6.2 ps |
+| TT | 157.0 to 179.9 ps | 22.9 ps | 167.6 to 171.5 ps | 5.3 ps |
+| FF | 121.8 to 140.0 ps | 18.2 ps | 131.9 to 134.9 ps | 4.8 ps |
 
-The four-state reset check reads the synthesized netlist, so its result below stands for the routed block too.
+The four-state reset check failed on run r02 (`tx0_last` to `tx5_last` X at edge R + 2), which asked for the reset
+of `txN_last` in commit `6c31193`.
 
-### Results on the clock-tree database
+The scan shift takes about 13 minutes (2,676 shift cycles in Icarus), the reset simulation under a minute, and each
+clock corner about 80 s with eight threads.
 
-Scan shift on `4_clock.odb` and on `3_scan.odb`, with the same lengths on both:
-
-| chain | flip-flops | inversion |
-|---|---|---|
-| 0 to 7 | 1178 each, 9424 in all (every scan flip-flop) | none (even length, no inverter on the chain) |
-
-Four-state reset on `1_synth.v`: **fails**. `tx0_last` to `tx5_last` are X after edge R + 2 and known from edge
-R + 3 on. Every other checked output is 0 or 1 from edge R + 2 on. `tx_last` is a data register of the tx output
-stage, loaded whenever `tx_valid` is low, and at edge R + 2 it takes the spare entry and upstream words, which are
-reset only at that edge.
-
-Vt shares (standard cells, taps and fill excluded):
-
-| database | cells | SLVT | LVT | RVT |
-|---|---|---|---|---|
-| 3_scan | 44,757 | 0.0% | 100.0% | 0.0% |
-| 4_clock | 50,827 | 0.6% | 99.4% | 0.0% |
-
-Utilization (standard cells and macros over the core, taps apart):
-
-| database | core | utilization | taps and fill |
-|---|---|---|---|
-| 2_floorplan | 112.32 x 169.56 um, 1.510:1 | 51.5% | 0.5% |
-| 3_scan | | 52.2% | 0.5% |
-| 4_clock | | 56.5% | 0.5% |
-
-Clock on `4_clock.odb`, placement parasitics with clock wires on M5, latency midway between early and late arrival:
-
-| corner | insertion, all 9,424 flip-flops | skew | mean | 683 port registers | port skew | furthest from the mean |
-|---|---|---|---|---|---|---|
-| SS | 331.9 to 357.5 ps | 25.7 ps | 343.6 ps | 336.3 to 347.4 ps | 11.1 ps | 7.3 ps |
-| TT | 238.7 to 257.4 ps | 18.7 ps | 249.0 ps | 245.7 to 254.0 ps | 8.3 ps | 5.0 ps |
-| FF | 185.7 to 203.8 ps | 18.0 ps | 195.7 ps | 194.9 to 201.6 ps | 6.7 ps | 5.9 ps |
-
-The port registers lie within 30 ps of the mean at every corner.
-
-Run times with four threads: the scan shift takes about 13 minutes (2,676 shift cycles in Icarus), the reset
-simulation under a minute, and each clock corner about 45 s.
-
-Planted faults: every script failed as it must.
+Planted faults, run on the databases of run r02: every script failed as it must.
 
 | target | result |
 |---|---|
