@@ -15,6 +15,7 @@ r01b  PIPELINES = 3                     placement      -3.5       -17.6     not 
 r01c  PIPELINES = 2                     placement      -2.2       -5.6      not run   not run    not run   6,949
 r02   PIPELINES = 2, balanced tree      route          +16.0      0.0       +1.7      0          0         7,670
 r03   frozen RTL, make signoff          route          +7.0       0.0       +0.4      0          0         7,682
+r04   r03 after leakage recovery     ECO            +7.4       0.0       +4.5      0          0         7,682
 ===== ================================= ============== ========== ========= ========= ========== ========= ============
 
 Records:
@@ -24,3 +25,4 @@ Records:
   detailed route, the GDS and the first full sign-off run.
 - ``r03_signoff.rst``: the last RTL changes, the RTL freeze and one ``make signoff`` from a clean clone, which
   gave SIGNOFF PASS with every own script passing.
+- ``r04_leakage.rst``: the leakage recovery by Vt swaps on the closed block of r03, to 88.1% RVT.

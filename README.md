@@ -33,12 +33,15 @@ of that run. The memories have only a typical timing view, so every figure that 
 | floorplan | 1.5:1, long edge west, 52% starting utilization | 113.94 x 170.91 um die, 51.9% at the floorplan | r03 |
 | port budgets | 400/450 ps links, 500 ps reset, 550 ps err | met, port registers within 8.0 ps of the mean at SS | r03 |
 | SLVT share | at most 32% | 0.7% of 51,308 cells | r03 |
-| RVT share after leakage recovery | at least 35% | see the leakage recovery below | |
+| RVT share after leakage recovery | at least 35% | 88.1% (SLVT 0.7%), standard-cell leakage at TT 67.2 to 21.5 uW, setup +7.4 ps and hold +4.5 ps after it | r04 |
 | static IR drop | 2% per rail | 1.25% (8.8 mV, VSS) at 91.2 mW, an estimate on the macros' stated power | r03 |
 | DRC, LVS | clean | clean (the DRC deck ran on 44 of 216 windows, as signoff chooses) | r03 |
 | placed cells | about 50,000 | 51,308 routed, 9,424 flip-flops | r03 |
 
-Open: hold at FF is met by only 0.4 ps (table 3, `addr_in[5]`), and the `rtl` check rests on random simulation
+The leakage recovery (run r04) then passed `signoff run signoff/stub_router_eco.toml` too: SIGNOFF PASS, 29
+checks, with `frozen` showing no change to placement or wiring.
+
+Open: hold at FF is met by only 0.4 ps on the closed block (table 3, `addr_in[5]`; 4.5 ps after the recovery), and the `rtl` check rests on random simulation
 for two register bits (`config_word[30]`, `config_word[31]`). See `runs/r03_signoff.rst`.
 
 ## Building and testing
@@ -59,6 +62,8 @@ database. It takes about 12 minutes with four threads.
 | `make model` | the Murphi models of the frame protocol and the output pipeline |
 | `make views` | the hand-off views of the routed block, in `build/flow/views` |
 | `make signoff` | the flow to GDS, the full `signoff` run and the own scripts |
+| `make eco` | the leakage recovery on `6_final.odb`, in `build/flow/eco`, with the Vt shares |
+| `make signoff-eco` | `make eco`, then `signoff run signoff/stub_router_eco.toml` on its database and GDS |
 
 Every stage is redone when the content of its inputs changes. `build/` can be a link to a cache folder.
 
@@ -88,7 +93,8 @@ typical view of the memories, so their figures are estimates. In functional mode
 no arc, and no model of shift mode is written. Each model gives 10,697 um2 as the area of the block, not the die's
 19,658 um2, and lists `VDD` and `VSS` as plain input pins.
 
-The views of run r02 were written from a copy of its final database in about six minutes with four threads. The
+`make views` on the build of run r03 wrote all nine files in about six minutes, with a LEF of 113.94 x 170.91 um
+and 704 pins. The views of run r02 were written from a copy of its final database in about six minutes with four threads. The
 LEF is 114.48 x 171.72 um and holds 704 pins (702 signal ports, `VDD` and `VSS`), each with the same shapes as in
 the DEF. Its obstructions cover M1 to M7 from x = 0 to 113.4 um, so the east core margin of 1.08 um is left open
 to routing at the top. In every model `clk` has its clock-tree paths and 700 of the 701 other signal ports have
@@ -104,6 +110,17 @@ The netlist, parasitics and constraints were read back into OpenROAD at SS and a
 the constraints gave no warning. They gave the slack that sign-off gave, +16.0 ps of setup and +6.3 ps of hold at SS and +1.7 ps
 of hold at FF. Only setup at FF differs, with +296.1 ps against sign-off's +297.5 ps. That path starts at
 `tx1_ready`, and sign-off chooses the reference register at each corner alone.
+
+### Leakage recovery
+
+`make eco` moves cells of the closed block to RVT in rounds of falling slack and undoes every swap that takes a path
+below 10 ps of setup or 1 ps of hold at any corner and mode (`flow/lib/eco_leakage.tcl`, settings in
+`flow/stub_router/eco.tcl`). The flavours share footprints, so the routing stays as it is.
+`signoff/stub_router_eco.toml` judges the result with the block's limits and a `[frozen]` table that keeps ports,
+logic, clock tree, placement, pins and every layer of the closed database. `make signoff` does not run it, because
+the recovery comes after the block closes. On run r03 (run r04) RVT rose from 0% to 88.1%, TT leakage of the
+standard cells fell from 67.2 to 21.5 uW and that of the block from 1,356.3 to 1,310.5 uW, as the memories take
+1,289.0 uW.
 
 ## Own sign-off scripts
 
