@@ -69,3 +69,8 @@ max = 0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline at RTL freeze: a 1.5:1 core at 52% starting utilization, 113.94 x 170.91 um die
+[[goal]]
+figure = "die_area_um2"
+max = 19500
