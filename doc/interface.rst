@@ -15,7 +15,7 @@ clk           in    1     south  core clock, 1.0 GHz in func and 200 MHz in shif
 rst_n         in    1     south  synchronous reset, active low
 scan_en       in    1     south  scan shift enable, also the test enable of every clock gate
 scan_in       in    8     south  scan chain inputs
-scan_out      out   8     south  scan chain outputs (low until the chains are stitched)
+scan_out      out   8     south  scan chain outputs, low while scan_en is low
 err           out   1     south  sticky error flag, the OR of the error status bits
 rxN_data      in    32    west   local stub or control word, N = 0 to 7
 rxN_frame     in    1     west   high for a control word

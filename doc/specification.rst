@@ -397,4 +397,5 @@ rx0, tx0, rx1, tx1 ... rx5, tx5, rx6, rx7. ``clk`` sits at the centre of the sou
 One clock tree is built from the south-edge clock pin, with the macros' clock pins on the register tree. Registers
 with a common enable are gated by clock_gate (an ICG whose test enable is ``scan_en``). In shift mode (200 MHz,
 ``scan_en`` high) every clock gate is open, and the memories' write enables are held off. The design has eight scan
-chains.
+chains. Each chain reaches its ``scan_out`` pin through an AND gate with ``scan_en``, so that the pin stays low in
+function instead of showing a data register that reset does not clear.

@@ -212,7 +212,7 @@ foreach inst [$block getInsts] {
   check {[dict get $straps VDD] >= 2 && [dict get $straps VSS] >= 2} "M5 straps cross [$inst getName] ($straps)"
 }
 
-# scan: every flop has a scan twin, eight balanced chains from scan_in to scan_out
+# scan: every flop has a scan twin, eight balanced chains from scan_in to scan_out, each gated by scan_en
 set plain {}
 set scan 0
 foreach inst [$block getInsts] {
@@ -235,8 +235,20 @@ foreach inst [$block getInsts] {
 }
 check {$loose_enable == 0} "scan_en reaches every SE pin ($loose_enable missing)"
 
-# the flop whose SI the net drives, or "end" where the net reaches scan_out, directly or through its port buffer
+# the flop whose SI the net drives, or "end" where the net reaches scan_out through the AND with
+# scan_en and the port buffer
+proc drives_port_buffer {net end} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]] &&
+        [[$inst findITerm Y] getNet] eq $end} {
+      return 1
+    }
+  }
+  return 0
+}
 proc next_on_chain {net end} {
+  set enable [[[ord::get_db_block] findBTerm scan_en] getNet]
   set flops {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -244,12 +256,10 @@ proc next_on_chain {net end} {
     set master [[$inst getMaster] getName]
     if {$pin eq "SI" && [string match SDFH* $master]} {
       lappend flops $inst
-    } elseif {$pin eq "A" && [string match BUF* $master] && [[$inst findITerm Y] getNet] eq $end} {
+    } elseif {$pin eq "A" && [string match AND2* $master] && [[$inst findITerm B] getNet] eq $enable &&
+              [drives_port_buffer [[$inst findITerm Y] getNet] $end]} {
       return end
     }
-  }
-  if {$net eq $end} {
-    return end
   }
   return [expr {[llength $flops] == 1 ? [lindex $flops 0] : ""}]
 }

@@ -2,7 +2,7 @@ read_db $::env(DATABASE)
 write_verilog $::env(NETLIST)
 set block [ord::get_db_block]
 
-# the flip-flop whose SI the net reaches through buffers and inverters, or "end" at scan_out,
+# the flip-flop whose SI the net reaches through buffers, inverters and the scan_out gate, or "end" at scan_out,
 # with the inversions on the way
 proc next_flop {net end} {
   set queue [list [list $net 0]]
@@ -21,7 +21,7 @@ proc next_flop {net end} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* $master] && $pin eq "SI"} {
         lappend found [list $inst $inversions]
-      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV|AND2)} $master] && $pin eq "A"} {
         lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + [string match *INV* $master]}]]
       }
     }

@@ -110,7 +110,19 @@ proc connect_chain_end {port chain_net} {
     set buffer [odb::dbInst_create $block $master "scan_out_buffer_[string map {[ _ ] {}} $port]"]
     connect_pin $buffer Y $net
   }
-  connect_pin $buffer A $chain_net
+
+  # the chain reaches scan_out through an AND with scan_en, so the port stays low in function
+  # instead of showing a data register that reset does not clear
+  set index [string map {[ _ ] {}} $port]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$index"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  connect_pin $gate A $chain_net
+  connect_pin $gate B [port_net scan_en]
+  connect_pin $gate Y $gated
+  connect_pin $buffer A $gated
+  set last_flop [[net_driver $chain_net] getInst]
+  $gate setLocation {*}[$last_flop getLocation]
+  $gate setPlacementStatus PLACED
   if {$tie ne "NULL" && [llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
     set cell [[lindex [$tie getITerms] 0] getInst]
     if {[string match TIE* [[$cell getMaster] getName]]} {
@@ -119,7 +131,7 @@ proc connect_chain_end {port chain_net} {
     }
   }
   if {[$buffer getPlacementStatus] eq "NONE"} {
-    $buffer setLocation {*}[[[lindex [$chain_net getITerms] 0] getInst] getLocation]
+    $buffer setLocation {*}[$last_flop getLocation]
     $buffer setPlacementStatus PLACED
   }
 }
