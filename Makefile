@@ -32,6 +32,7 @@ SCAN_SETUP := $(call setup_hash,kit views|timing views|scan)
 CLOCK_SETUP := $(call setup_hash,kit views|timing views|routing|placement|clock tree)
 GRT_SETUP := $(call setup_hash,kit views|timing views|routing|placement|clock tree|routed timing|global route)
 ROUTE_SETUP := $(call setup_hash,kit views|routing|detailed route)
+HOLD_SETUP := $(call setup_hash,kit views|timing views|routing|placement|clock tree|routed timing|detailed route|routed hold)
 FINAL_SETUP := $(call setup_hash,kit views|timing views|routing|routed timing|fill)
 
 SYNTH_INPUTS := flow/lib/synth.tcl $(RTL_FILES)
@@ -44,14 +45,15 @@ PLACE_INPUTS := flow/lib/load.tcl flow/lib/detail_place.tcl flow/lib/report.tcl 
 CLOCK_INPUTS := flow/lib/load.tcl flow/lib/clock.tcl $(DESIGN_DIR)/clock.tcl constraints/func.sdc
 GRT_INPUTS := flow/lib/load.tcl flow/lib/global_route.tcl flow/lib/report.tcl constraints/func.sdc constraints/shift.sdc
 ROUTE_INPUTS := flow/lib/load.tcl flow/lib/detail_route.tcl
+HOLD_INPUTS := flow/lib/load.tcl flow/lib/hold_repair.tcl flow/lib/report.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS := flow/lib/load.tcl flow/lib/final.tcl flow/lib/report.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: help synth floorplan place clock grt route gds ci-flow check-flow check-targets test-check-flow test-check-targets early clean-flow FORCE
 
 help:
 	@echo "make synth | floorplan | place | clock | grt | route | gds | views | ci-flow | check-flow | check-targets | test-check-flow | test-check-targets | early | clean-flow"
-	@echo "make signoff | own-checks | scan-shift | reset-x | vt-shares | utilization | clock-skew | test-own-checks"
-	@echo "variables: PIPELINES=2..4 (overrides the rtl), THREADS=$(THREADS), FLOW_DIR=$(FLOW_DIR), RECORD=1 (signoff), VT_ECO=1 (vt-shares)"
+	@echo "make signoff | eco | signoff-eco | own-checks | own-checks-all | scan-shift | reset-x | vt-shares | utilization | clock-skew | test-own-checks"
+	@echo "variables: PIPELINES=2..4 (overrides the rtl), THREADS=$(THREADS), FLOW_DIR=$(FLOW_DIR), RECORD=1 or RELEASE=1 (signoff), VT_ECO=1 (vt-shares)"
 
 synth: $(FLOW_DIR)/1_synth.v
 	@cat $(FLOW_DIR)/synth_report.txt
@@ -94,6 +96,8 @@ $(FLOW_DIR)/5_1_grt.inputs: INPUTS = $(GRT_INPUTS)
 $(FLOW_DIR)/5_1_grt.inputs: SETUP = $(GRT_SETUP)
 $(FLOW_DIR)/5_2_route.inputs: INPUTS = $(ROUTE_INPUTS)
 $(FLOW_DIR)/5_2_route.inputs: SETUP = $(ROUTE_SETUP)
+$(FLOW_DIR)/5_3_hold.inputs: INPUTS = $(HOLD_INPUTS)
+$(FLOW_DIR)/5_3_hold.inputs: SETUP = $(HOLD_SETUP)
 $(FLOW_DIR)/6_final.inputs: INPUTS = $(FINAL_INPUTS)
 $(FLOW_DIR)/6_final.inputs: SETUP = $(FINAL_SETUP)
 $(FLOW_DIR)/%.inputs: FORCE
@@ -130,8 +134,11 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.inputs $(FLOW_DIR)/4_clock.odb
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.inputs $(FLOW_DIR)/5_1_grt.odb
 	@$(RUN) 5_2_route $(OPENROAD) flow/lib/detail_route.tcl
 
+$(FLOW_DIR)/5_3_hold.odb: $(FLOW_DIR)/5_3_hold.inputs $(FLOW_DIR)/5_2_route.odb
+	@$(RUN) 5_3_hold $(OPENROAD) flow/lib/hold_repair.tcl
+
 # the def, netlist and spef are written by the same run
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs $(FLOW_DIR)/5_2_route.odb
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs $(FLOW_DIR)/5_3_hold.odb
 	@$(RUN) 6_final $(OPENROAD) flow/lib/final.tcl
 
 # the kit's layer map and lef views, with lef paths relative to the def's folder as klayout reads them
@@ -235,30 +242,68 @@ CLOCKED_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb) $(FLOW_DIR)/4_cloc
 CORNERS := SS TT FF
 VT_ECO ?= 0
 
-# sign-off from a clean checkout: the flow through its stream, signoff itself, then the own
-# scripts; every part runs, and the target fails if any part failed
+# sign-off from a clean checkout: the closed block and its leakage recovery through their streams and
+# views, signoff on both, then the own scripts on both; every part runs, and the target fails if any
+# part failed. RECORD=1 writes runs/signoff.csv, so the two runs then go one after the other.
 RECORD ?=
+RELEASE ?=
+SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
+SIGNOFF_JOBS ?= $(if $(RECORD),8,6)
+ECO_SIGNOFF = signoff run signoff/stub_router_eco.toml -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS)
 
-.PHONY: signoff
-signoff: gds
+.PHONY: signoff signoff-runs
+signoff: gds eco views
+	@if [ -n "$(RECORD)" ] && [ -n "$(RELEASE)" ]; then echo "RECORD and RELEASE exclude each other"; exit 1; fi
 	@status=0; \
-	signoff run signoff/stub_router.toml -j 8 $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k --no-print-directory own-checks || status=1; \
+	$(MAKE) -k --no-print-directory own-checks-all >$(FLOW_DIR)/own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	wait $$checks || status=1; \
+	cat $(FLOW_DIR)/own_checks.log; \
 	exit $$status
 
-.PHONY: own-checks scan-shift reset-x vt-shares utilization clock-skew
+signoff-runs:
+	@status=0; \
+	if [ -n "$(RECORD)" ]; then \
+	  signoff run signoff/stub_router.toml $(SIGNOFF_FLAGS) || status=1; \
+	  $(ECO_SIGNOFF) || status=1; \
+	else \
+	  signoff run signoff/stub_router.toml $(SIGNOFF_FLAGS) >$(FLOW_DIR)/signoff_stub_router.log 2>&1 & closed=$$!; \
+	  $(ECO_SIGNOFF) >$(FLOW_DIR)/signoff_stub_router_eco.log 2>&1 & recovered=$$!; \
+	  wait $$closed || status=1; \
+	  wait $$recovered || status=1; \
+	  cat $(FLOW_DIR)/signoff_stub_router.log $(FLOW_DIR)/signoff_stub_router_eco.log; \
+	fi; \
+	exit $$status
+
+.PHONY: own-checks own-checks-all scan-shift reset-x vt-shares utilization clock-skew
 .PHONY: test-own-checks test-scan-shift test-reset-x test-vt-shares test-utilization test-clock-skew
 
 # run with make -k, so that one failing script does not stop the others
 own-checks: scan-shift reset-x vt-shares utilization clock-skew
+
+# the closed block, then the leakage recovery's database with its own netlist and Vt bar
+own-checks-all:
+	@status=0; \
+	echo "own scripts on $(FLOW_DIR)/6_final"; \
+	$(MAKE) -k --no-print-directory own-checks || status=1; \
+	echo "own scripts on $(ECO_DIR)/7_eco"; \
+	$(MAKE) -k --no-print-directory own-checks SCANNED_DB=$(ECO_DIR)/7_eco.odb CLOCKED_DB=$(ECO_DIR)/7_eco.odb \
+	  RESET_NETLISTS=$(ECO_DIR)/7_eco.v VT_ECO=1 CHECK_DIR=$(CHECK_DIR)/eco || status=1; \
+	exit $$status
 
 test-own-checks: test-scan-shift test-reset-x test-vt-shares test-utilization test-clock-skew
 
 scan-shift: $(SCANNED_DB)
 	@scripts/scan_shift.sh $(SCANNED_DB) $(CHECK_DIR)/scan_shift
 
-reset-x: $(FLOW_DIR)/1_synth.v
-	@scripts/reset_x.sh $(FLOW_DIR)/1_synth.v $(CHECK_DIR)/reset_x
+# the synthesized netlist and, once routed, the final one with its scan, clock tree and delay cells
+RESET_NETLISTS ?= $(FLOW_DIR)/1_synth.v $(wildcard $(FLOW_DIR)/6_final.v)
+reset-x: $(RESET_NETLISTS)
+	@status=0; \
+	for netlist in $(RESET_NETLISTS); do \
+	  scripts/reset_x.sh $$netlist $(CHECK_DIR)/reset_x/$$(basename $$netlist .v) || status=1; \
+	done; \
+	exit $$status
 
 vt-shares: $(SCANNED_DB)
 	@CHECK_DB=$(SCANNED_DB) VT_ECO=$(VT_ECO) $(CHECK_RUN) vt_shares $(OPENROAD) scripts/vt_shares.tcl
@@ -363,4 +408,4 @@ $(ECO_DIR)/7_eco.gds: $(ECO_DIR)/7_eco.odb $(ECO_DIR)/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py
 
 signoff-eco: eco
-	signoff run signoff/stub_router_eco.toml -D flow=$(FLOW_DIR) -j 8 $(if $(RECORD),--record)
+	$(ECO_SIGNOFF)

@@ -113,6 +113,10 @@ set congestion_iterations 50
 # detailed route
 set route_iterations 64
 
+# routed hold
+set routed_hold_margin 5
+set routed_hold_buffer_percent 5
+
 # fill
 # the placer fills each gap with fill cells of its neighbours' Vt implant, so every flavour in the rows is listed
 set fill_cells [concat {*}[lmap flavour {L SL R} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
