@@ -49,7 +49,7 @@ FINAL_INPUTS := flow/lib/load.tcl flow/lib/final.tcl flow/lib/report.tcl constra
 .PHONY: help synth floorplan place clock grt route gds ci-flow check-flow check-targets test-check-flow test-check-targets early clean-flow FORCE
 
 help:
-	@echo "make synth | floorplan | place | clock | grt | route | gds | views | ci-flow | check-flow | check-targets | test-check-flow | test-check-targets | early | clean-flow"
+	@echo "make synth | floorplan | place | clock | grt | route | gds | views | picture | ci-flow | check-flow | check-targets | test-check-flow | test-check-targets | early | clean-flow"
 	@echo "make signoff | own-checks | scan-shift | reset-x | vt-shares | utilization | clock-skew | test-own-checks"
 	@echo "variables: PIPELINES=2..4 (overrides the rtl), THREADS=$(THREADS), FLOW_DIR=$(FLOW_DIR), RECORD=1 (signoff), VT_ECO=1 (vt-shares)"
 
@@ -180,6 +180,21 @@ $(VIEWS_DIR)/stub_router.spef: $(FLOW_DIR)/6_final.odb
 $(VIEWS_DIR)/stub_router.gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# pictures of the block with its cells coloured by unit, one for the run records and one for the readme
+PICTURE_DEF ?= $(FLOW_DIR)/eco/7_eco.def
+PICTURES_DIR := $(FLOW_DIR)/pictures
+PICTURES := $(PICTURES_DIR)/stub_router_units.png $(PICTURES_DIR)/stub_router_units_small.png
+
+.PHONY: picture
+picture: $(PICTURES)
+
+$(PICTURES) &: scripts/layout_picture.py $(PICTURE_DEF)
+	@mkdir -p $(@D)
+	@$(RUN) picture klayout -zz -r scripts/layout_picture.py -rd def=$(PICTURE_DEF) \
+	  -rd png=$(PICTURES_DIR)/stub_router_units.png -rd width=1200 \
+	  -rd small=$(PICTURES_DIR)/stub_router_units_small.png -rd small_width=240
+	@tail -n 9 $(LOGS)/picture.log
 
 # checks on the placed database, every run
 check-flow: $(FLOW_DIR)/3_scan.odb
