@@ -1,0 +1,334 @@
+========================
+Stub router integration
+========================
+
+``stub_router`` is an ASAP7 hard macro with one clock (``clk``), a synchronous reset, eight scan chains and a
+supply on M7. The chip carries four instances, one per detector quadrant, and each sits with its west edge toward
+the quadrant's link block, because every receive and transmit link has its pins on that edge. The block is handed
+over from the leakage-recovered database (``eco/7_eco`` of the flow folder), which has the placement, wiring and
+pins of the closed block.
+
+Every figure names the run that gave it. Run r03 is the closed block and run r04 the leakage recovery on it, and the
+next full run (r05) will replace most of them. The memories (fakeram7_128x64, fakeregfile_128x64) have a typical
+timing view only, which sign-off uses at every corner with a 10% derate, so every figure that rests on them is
+marked as an estimate.
+
+===== ========== ========================= =================== =============== ============= ==============
+run   database   sign-off                  setup slack, SS     hold slack, FF  hold slack,   standard cells
+                                                                               SS
+===== ========== ========================= =================== =============== ============= ==============
+r03   6_final    SIGNOFF PASS, 28 checks   +7.0 ps, estimate   +0.4 ps,        +7.8 ps,      51,308
+                                                               estimate        estimate
+r04   eco/7_eco  SIGNOFF PASS, 29 checks   +7.4 ps, estimate   +4.5 ps,        +14.0 ps,     51,308
+                                                               estimate        estimate
+===== ========== ========================= =================== =============== ============= ==============
+
+Slack is in functional mode with extracted parasitics and 5% OCV.
+
+
+Views
+=====
+
+``make views`` reads ``eco/7_eco.odb`` and writes every view into ``views/`` of the flow folder. The text views are
+committed under ``views/`` at the top of the repository, each with a first line naming its generator. The netlist,
+parasitics and stream are build products and are not committed.
+
+=============== =================================== ==================================================== =========
+view            file                                contents                                             kept
+=============== =================================== ==================================================== =========
+abstract        ``stub_router.lef``                 outline, every pin's shapes, an obstruction over     committed
+                                                    each occupied layer (``write_abstract_lef
+                                                    -bloat_occupied_layers``)
+timing models   ``stub_router_SS.lib``,             one ``write_timing_model`` session a corner, in      committed
+                ``stub_router_TT.lib``,             functional mode
+                ``stub_router_FF.lib``
+constraints     ``stub_router_func.sdc``,           the block's constraints with the reference register  committed
+                ``stub_router_shift.sdc``           of the port budgets written out by name
+pin file        ``stub_router.pins``                every signal port with its direction, edge, layer,   committed
+                                                    centre and size in um, counterclockwise from the
+                                                    north end of the west edge
+netlist         ``stub_router.v``                   final netlist without fill and tap cells             build
+parasitics      ``stub_router.spef``                the closed block's ``6_final.spef``                  build
+layout          ``stub_router.gds``                 stream of ``eco/7_eco``                              build
+=============== =================================== ==================================================== =========
+
+The leakage recovery swaps cells between Vt flavours of one footprint and keeps every wire and via, which the
+``frozen`` check of run r04 confirmed, so the closed block's SPEF describes the recovered block. The supplies are
+straps of the block's grid and stand in the LEF only, not in the pin file.
+
+The timing models are written without the constraints' port drivers and loads, so the chip's own drivers and loads
+apply. They carry no OCV derate, and the chip applies its own. Each rests on the memories' typical view, so its arcs
+are estimates. ``scan_en`` is held low in functional mode, so it has no arc, and no model of shift mode is written.
+The area in the models is not the die's, and they list ``VDD`` and ``VSS`` as plain input pins. The memories have no
+layout in the kit, so they stay empty cells in the stream.
+
+
+Outline and pins
+================
+
+===== ======================= ======================= ========================================
+run   die                     core                    pins
+===== ======================= ======================= ========================================
+r03   113.94 x 170.91 um      111.78 x 168.75 um      704 (702 signal ports, ``VDD``, ``VSS``)
+===== ======================= ======================= ========================================
+
+========================================= ====== ======== =====================================================
+pins                                      edge   layer    placement
+========================================= ====== ======== =====================================================
+``rxN_*`` (N = 0 to 7), ``txN_*``         west   M4, M6   682 pins, north to south in the order rx0, tx0, rx1,
+(N = 0 to 5)                                              tx1 ... rx5, tx5, rx6, rx7, each link's bits together
+                                                          from the highest, then valid, frame or last, and ready.
+                                                          The layers alternate pin by pin, starting with M4 at
+                                                          the north end
+``clk``, ``rst_n``, ``scan_en``, ``err``  south  M5       ``clk`` at the centre, ``rst_n`` 2 um west of it,
+                                                          ``scan_en`` 2 um and ``err`` 4 um east of it
+``scan_in[c]``, ``scan_out[c]``           south  M5       1 um west and east of x = (c + 0.5) x die width / 8
+``VDD``, ``VSS``                          top    M7       straps over the full height (see Power)
+========================================= ====== ======== =====================================================
+
+The link pins fill the west edge from 1.5 um below the north corner to 1.5 um above the south corner, which on the
+r03 die puts them about 0.247 um apart, and each layer carries one pin about every 0.49 um. Each pin lies on its
+layer's track of the kit (M4 at 0.012 + 0.048k um, M6 at 0.016 + 0.064k um, M5 at 0.012 + 0.048k um). A link pin
+reaches 0.24 um into the block. The pin file gives the exact centres.
+
+
+Instances and orientation
+=========================
+
+All four instances are placed at orientation N, each with its quadrant's link block to its west. That is the only
+orientation that keeps the links on the west edge in the link block's order. With the instance origin on a
+multiple of 0.192 um in x and y (the common period of the M4 and M6 tracks, and of the M5 and M7 tracks), every pin
+also lies on the chip's tracks.
+
+============= ================ =========== ============================================ ============== ============
+orientation   transform        link edge   link pins, north to south                    ``clk``,       use
+                                                                                        scan, ``err``
+============= ================ =========== ============================================ ============== ============
+N             none             west        rx0, tx0 ... rx5, tx5, rx6, rx7, each bus    south          every
+                                           from its highest bit                                        instance
+FS            mirror in x      west        reversed: rx7, rx6, tx5, rx5 ... tx0, rx0,   north          not used
+(MX)          (y to -y)                    each link from its ready, then bit 0 up
+FN            mirror in y      east        as for N                                     south,         only with
+(MY)          (x to -x)                                                                 reversed       the link
+                                                                                        east to west   block east
+S             rotation by      east        reversed, as for FS                          north          not used
+(R180)        180 degrees
+E, W, FE, FW  quarter turns    north or    not usable                                   not usable     not possible
+                               south
+============= ================ =========== ============================================ ============== ============
+
+A mirrored instance keeps its pins but reverses their sequence along the mirrored axis. In FS and S the link block
+would have to present rx7 at the north end, and the layer sequence reverses with it (rx7_ready, on M6, comes first).
+The mirror also takes the M4 and M6 pins off the kit's track grid. A pin at offset o on a layer of pitch p lands on
+a chip track (made by the kit's track script from the chip origin) only if the instance origin satisfies Y0 + H - 2o
+= 0 modulo p, where H is the die height. With o = 0.012 and p = 0.048 on M4, and o = 0.016 and p = 0.064 on M6, the
+two conditions differ by 0.008 um modulo 0.016 um, so no origin meets both, and one of the two layers is reached off
+its tracks. FN is free of this for the link pins, because their y positions stay as they are. A quarter turn is not
+possible, because the kit's M2 to M7 carry wires only in their preferred direction (``RIGHTWAYONGRIDONLY``), which a
+rotated block would cross.
+
+
+Clock
+=====
+
+``clk`` is the only clock. One tree inside the block clocks every flip-flop, the clock gates and the memories. It
+runs at 1.0 GHz in functional mode, and the same pin carries the 200 MHz shift clock while ``scan_en`` is high.
+
+Every port budget counts from the mean clock arrival at the block's registers (Stub router interface, Ports).
+The constraints find that mean at each corner and take the register nearest to it as the reference of every input
+and output delay, and the SDC views name that register. A register of the link block meets a link's budget as
+given when its clock arrives at the block's ``clk`` pin arrival plus the mean insertion below, and any difference
+comes out of that link's budget.
+
+======= ======= ======================== ========== ======================== ============= ==================
+corner  run     insertion, 9,424         mean       port registers (683)     mean of the   furthest port
+                flip-flops                                                   port          register from
+                                                                             registers     the mean
+======= ======= ======================== ========== ======================== ============= ==================
+SS      r03     219.9 to 251.0 ps        not        231.9 to 237.3 ps        not recorded  6.2 ps
+                                         recorded
+SS      r02     221.8 to 259.1 ps        231.8 ps   229.6 to 236.9 ps        234.5 ps      5.2 ps
+TT      r03     157.0 to 179.9 ps        not        167.6 to 171.5 ps        not recorded  5.3 ps
+                                         recorded
+TT      r02     158.8 to 185.9 ps        166.7 ps   165.9 to 171.2 ps        169.5 ps      4.5 ps
+FF      r03     121.8 to 140.0 ps        not        131.9 to 134.9 ps        not recorded  4.8 ps
+                                         recorded
+FF      r02     123.7 to 144.7 ps        130.5 ps   130.6 to 134.7 ps        133.3 ps      4.2 ps
+======= ======= ======================== ========== ======================== ============= ==================
+
+Insertion is measured from the ``clk`` pin to each flip-flop's clock pin, midway between early and late arrival,
+with propagated clocks and extracted parasitics, by ``scripts/clock_skew.tcl`` (one OpenROAD session a corner). The
+port registers are the flip-flops behind every link input and ahead of every link output and ``err``. Run r03
+recorded the ranges only (Khondalite-SCR stub router, Results of run r03), and the means were measured on the final
+database of run r02, which has the same flip-flop and port register counts. The memories' view enters these figures
+only as the load of their clock pins, each of which has a buffer of its own.
+
+The constraints set no limit on clock-path slew. Sign-off judges the slew at register clock pins against 60 ps at
+the typical corner.
+
+
+Reset
+=====
+
+``rst_n`` is active low and synchronous to ``clk``. It is captured by a register at the pin, so the chip drives it
+from a register on the same clock, within the input budget of ``rst_n`` (Stub router interface, Ports). The
+minimum reset is ``rst_n`` low at one rising edge of ``clk``. The exact cycles are defined in the specification
+(Stub router, Reset). With ``rst_n`` first sampled low at edge R and first sampled high again at edge X:
+
+=================== ==========================================================================================
+edge                ports
+=================== ==========================================================================================
+up to R + 1         receive words transferred are discarded by the reset
+after R + 1         every ``rxN_ready``, ``txN_valid`` and ``txN_last`` is low
+after R + 2         ``err`` is low and ``scan_out`` is known. The units stay in reset through edge X + 1
+X + 2               ``rxN_ready`` rises at the earliest
+X + 3               the first receive transfer after reset
+after reset         ``txN_valid`` stays low until the first word after reset (a reply or a frame readout)
+=================== ==========================================================================================
+
+``txN_data`` is a data register and is not reset, so it is undefined while ``txN_valid`` is low. The tables and
+reorder buffers are not reset either, and the tables must be written through rx0 after power-up.
+
+The four-state simulation of the synthesized netlist (run r03) found no control output unknown from edge R + 2 to
+R + 501, with every flip-flop and memory starting unknown and ``rst_n`` low at three edges.
+
+
+Scan
+====
+
+The block has eight chains of SDFH flip-flops, stitched by location after global placement. ``scan_en`` selects
+the scan input of every flip-flop and is also the test enable of every clock gate, so the chip holds it low in
+function. The functional constraints fix it by case analysis, and no timing model has an arc from it. In shift
+mode every clock gate is open, the memories' write enables are held off, and every port has 1000 ps (20% of the
+5 ns period) outside the block. The memories are not on the chains.
+
+===== ======== ====================== ================================= ==================================
+run   chains   flip-flops per chain   shift                             polarity
+===== ======== ====================== ================================= ==================================
+r03   8        1,178 (9,424 in all)   200 MHz, every chain returns its  ``scan_out[c]`` is ``scan_in[c]``
+                                      pattern after exactly its length  after 1,178 cycles, not inverted
+===== ======== ====================== ================================= ==================================
+
+The shift was simulated on the routed netlist with Icarus and the kit's cell models (``scripts/scan_shift.sh``).
+
+
+Power
+=====
+
+``VDD`` and ``VSS`` are pins on M7 only. They are the block's top straps, which run over the full height of the die
+and are reached from the chip's grid on M8 with V7 vias. Their geometry follows the block's power setup
+(``flow/stub_router/setup.tcl``, power grid), and every strap of one net has the same shape.
+
+====================== ============================================================================
+strap                  value
+====================== ============================================================================
+layer, direction       M7, vertical, y = 0 to the die height
+width                  0.544 um
+pitch                  10.8 um per net
+spacing                0.64 um from a ``VSS`` strap to the ``VDD`` strap east of it
+first ``VSS`` centre   x = 3.08 um from the west die edge (1.08 um core margin plus 2.0 um offset)
+first ``VDD`` centre   x = 4.264 um
+count                  11 per net, the last ``VDD`` centre at x = 112.264 um
+====================== ============================================================================
+
+The chip's M8 straps of both nets cross the block over its whole height, and each is connected to every M7 strap
+of its net that it crosses. Below M7 the block has M6 straps at 5.4 um pitch, M5 straps at 5.4 um pitch (2.4 um
+over the memories), and rails on M1 and M2.
+
+Sign-off fed each net over its M7 pins, which span the straps' whole length, so the block's static drop below is
+its own share. The chip grid's drop to those pins adds to it, and so does the drop along an M7 strap between two M8
+crossings. If the chip holds 2% per rail from its supply to the cells, its grid may drop at most 0.75% (about
+5.2 mV at 0.7 V) at the block's pins.
+
+===== ========================= ============ ============================ =========================
+run   static drop, worse rail   limit        power for the analysis       basis
+===== ========================= ============ ============================ =========================
+r03   1.25% (8.8 mV, ``VSS``)   2% per rail  91.2 mW                      estimate
+r04   1.25%                     2% per rail  90.64 mW                     estimate
+===== ========================= ============ ============================ =========================
+
+===== ============= ============================ ==================== ================ ==========
+run   database      power at TT, workload        leakage at TT,       of which         of which
+                                                 whole block          standard cells   memories
+===== ============= ============================ ==================== ================ ==========
+r03   6_final       91.18 mW                     1,356.3 uW           67.2 uW          1,289.0 uW
+r04   eco/7_eco     90.64 mW                     1,310.5 uW           21.5 uW          1,289.0 uW
+===== ============= ============================ ==================== ================ ==========
+
+Every figure of both tables is an estimate. The power of the sustained workload counts 2.5 mW for each table and
+3 mW for each reorder buffer (28 mW in all) as the memories' stated power, and their leakage comes from their
+typical view. The leakage before the recovery was read by the recovery stage of run r04 on the database of r03.
+Four instances take about 362.6 mW at the workload (r04).
+
+
+Routing and keep-out
+====================
+
+====== ============================================================================================
+layers over the block
+====== ============================================================================================
+M1-M7  blocked. The block routes its signals on M2 to M7, and the abstract obstructs M1 to M7
+M8-M9  free for chip signals and the chip's grid
+====== ============================================================================================
+
+The abstract's obstruction ends at the east core edge, so it leaves the 1.08 um east core margin open on M1 to M7
+(seen on the abstract of run r02). The chip treats the whole outline as blocked on those layers.
+
+The block keeps a margin of 1.08 um inside its die edge free of cells, and the chip adds a placement halo of
+1.08 um on every side. That equals the block's core margin and the halo it gives its own memories, four 0.27 um
+rows or twenty 0.054 um sites, and is far wider than any spacing rule of the kit's M1 to M7. It keeps the chip's
+cells and their M1 and M2 rails clear of the block's edge and leaves room for the router at the west pins.
+
+The link wires leave the west pins on the pins' own layers, M4 and M6, toward the link block. Horizontal chip
+supply straps on M4 or M6 in the channel between the two blocks would each cover link tracks, so the channel must
+have none. Vertical straps on M5 and M7 do not block them.
+
+
+Configuration and the error flag
+================================
+
+Each instance is configured through its own link 0. Configuration packets arrive on rx0 as control words
+(``rx0_frame`` high), and replies leave on tx0 between frames. The formats, registers and error causes are given in
+the specification (Stub router, Configuration) and the interface description (Stub router interface, Registers).
+
+==================== ====================================================================================
+item                 at the ports
+==================== ====================================================================================
+request              a header (type 2) followed by its continuation words (type 3, word index 0 to 3) on
+                     rx0, with nothing between them
+reply                type 2 words on tx0, ``tx0_last`` high on the last word. When port 0 is between frames
+                     and both are pending, the reply goes ahead of the readout. A reply never splits a
+                     readout
+packets in flight    one at a time. A header holds rx0 until the reply of the previous request is queued
+after reset          continuation words are discarded until the first header. Packets pass in every link
+                     state, so a silent link can always be disabled
+``err``              a register, high while any error cause is set, low after reset. Writing 1 to a cause
+                     bit of register 0x00 clears it, and a cause set in the same cycle wins
+==================== ====================================================================================
+
+The quadrant's link block therefore inserts the configuration words into rx0 and separates the replies on tx0
+from frame data by their type (bits 63:62 of the transmit word). ``err`` is sticky and is meant for the chip's
+status logic. Its output budget is in the interface description (Stub router interface, Ports).
+
+
+What these notes rest on
+========================
+
+The figures come from the records of runs r03 and r04 and from their results in Khondalite-SCR stub router (Status,
+Results of run r03). The clock means were measured with ``scripts/clock_skew.tcl`` at SS, TT and FF on the final
+database of run r02, each corner in its own session, with the parasitics extracted in the session from the kit's
+rules that also wrote ``6_final.spef``. The power straps were read from the final DEF and the abstract of run r02,
+and their positions follow from the power setup, whose offset and pitch place the same 11 straps per net on the r03
+die. The halo rests on the block's core margin, its own memory halo and the kit's placement grid.
+
+Not checked:
+
+- No chip-level run exists. The orientations, the 0.192 um origin grid, the halo, the channel at the west pins, the
+  chip grid's drop and the routing above the block have not been tried in a chip.
+- The views of ``eco/7_eco`` have not been written yet. Those of run r03 were written from ``6_final``.
+- The chip's wires on M8 and M9 couple onto the block's M7 wires, which neither the block's SPEF nor its timing
+  models contain.
+- The abstract carries no antenna data, so the antenna effect of the chip's link wires on the block's pin
+  registers is not covered.
+- The block's drop on ``VDD`` is not in the records, only that of the worse rail.
+- Shift-mode timing at the chip level has no model.

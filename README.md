@@ -179,6 +179,7 @@ Planted faults, run on the databases of run r02: every script failed as it must.
 
 - `doc/specification.rst`: formats, arithmetic, frame protocol, pipeline and latency, reset, floorplan and clocking
 - `doc/interface.rst`: ports, registers, and the outcome where requests meet
+- `doc/integration.rst`: views, orientation, clock, reset, scan, power, routing and keep-out for the chip
 - `doc/design_review.rst`: the review findings and the tests and runs that cover them
 - `doc/protocol_models.rst`: the Murphi models, what they check and what they found
 - `runs/index.rst`: the table of runs and their records
