@@ -109,13 +109,11 @@ set extraction_rules $platform/rcx_patterns.rules
 # global route
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 50
+# detailed routing and extraction took 3.3 ps of hold at FF from the global-route estimate in run r02
+set global_route_hold_margin 10
 
 # detailed route
 set route_iterations 64
-
-# routed hold
-set routed_hold_margin 5
-set routed_hold_buffer_percent 5
 
 # fill
 # the placer fills each gap with fill cells of its neighbours' Vt implant, so every flavour in the rows is listed
