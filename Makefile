@@ -8,8 +8,14 @@ export THREADS ?= 8
 export TMPDIR ?= /tmp
 
 # rtl from design.json; PIPELINES overrides the rtl's own setting only when given
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null)
+# The lists are read once. As exported recursive variables they ran python again for every shell
+# that make started, which took 17 s before each target.
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+endif
+ifndef RTL_INCLUDES
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null)
+endif
 PIPELINES ?=
 export RTL_FILES RTL_INCLUDES PIPELINES
 
