@@ -8,8 +8,8 @@ file mkdir $views_dir
 foreach lib [concat [corner_libs $corner {LVT SLVT RVT}] $macro_libs] {
   read_liberty $lib
 }
-read_db $stage_dir/6_final.odb
-read_spef $stage_dir/6_final.spef
+read_db $::env(VIEWS_DB)
+read_spef $::env(VIEWS_SPEF)
 
 # The model is written from the functional constraints without the ports' drivers and loads,
 # because write_timing_model counts the clock port's driver into every arc and the loads into
@@ -25,4 +25,23 @@ close $target
 set ::clock_tree_built 1
 read_sdc $model_sdc
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+set model $stage_dir/timing_model_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
+
+# write_timing_model gives the cell area as its area and the supplies as signal pins, so the
+# file is corrected to the die area and pg_pin groups
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set microns [$block getDbUnitsPerMicron]
+set die_area [format %.4f [expr {[$die dx] * double([$die dy]) / ($microns * $microns)}]]
+set power {}
+set ground {}
+foreach bterm [$block getBTerms] {
+  switch [$bterm getSigType] {
+    POWER { lappend power [$bterm getName] }
+    GROUND { lappend ground [$bterm getName] }
+  }
+}
+set view $views_dir/${design}_$corner.lib
+exec python3 scripts/liberty_view.py --area $die_area --power [join $power ,] --ground [join $ground ,] \
+  --note $::env(VIEWS_NOTE) $model $view
