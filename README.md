@@ -60,7 +60,7 @@ database. It takes about 12 minutes with four threads.
 | `make synth`, `make floorplan`, `make place`, `make clock`, `make grt`, `make route`, `make gds` | the flow up to a stage, in `build/flow` |
 | `make check-flow`, `make check-targets` | unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies; floorplan and scan targets |
 | `make model` | the Murphi models of the frame protocol and the output pipeline |
-| `make views` | the hand-off views of the routed block, in `build/flow/views` |
+| `make views` | the hand-off views of the leakage-recovered block, in `build/flow/views` (`make views-commit` copies the text views into `views/`) |
 | `make signoff` | the flow to GDS, the full `signoff` run and the own scripts |
 | `make eco` | the leakage recovery on `6_final.odb`, in `build/flow/eco`, with the Vt shares |
 | `make signoff-eco` | `make eco`, then `signoff run signoff/stub_router_eco.toml` on its database and GDS |
@@ -69,19 +69,36 @@ Every stage is redone when the content of its inputs changes. `build/` can be a 
 
 ### Hand-off views
 
-`make views` writes the views that chip integration takes from the routed block into `views/` of the flow folder.
-They are read from `6_final.odb` and the files that the final stage writes with it, and the database is never
-written. The target is redone when the content of its scripts, of `constraints/func.sdc` or of the setup paragraphs
-that it reads changes.
+`make views` writes the views that chip integration takes into `views/` of the flow folder. They describe what
+ships, the leakage-recovered database `eco/7_eco.odb`, so `make eco` runs first when that is out of date, and the
+database is never written. The target is redone when the content of its scripts, of either mode's constraints or
+of the setup paragraphs that it reads changes. `make views-commit` copies the text views into `views/` of the
+repository. Each of them names its generator in its first line, and `signoff/stub_router_eco.toml` lists them under
+`[[rebuilt]]`, so that sign-off compares them with a fresh build. The netlist, parasitics and stream stay in the
+build folder.
 
 | file | contents | written by |
 |---|---|---|
 | `stub_router.lef` | die size, the shapes of every pin, and an obstruction over each occupied layer | `write_abstract_lef -bloat_occupied_layers` |
-| `stub_router_SS.lib`, `stub_router_TT.lib`, `stub_router_FF.lib` | timing model at each corner | `write_timing_model`, one OpenROAD session a corner |
+| `stub_router.pins` | every signal port with its direction, edge, layer, centre and size in um, counterclockwise from the north end of the west edge | `flow/lib/abstract.tcl` |
+| `stub_router_SS.lib`, `stub_router_TT.lib`, `stub_router_FF.lib` | timing model at each corner, with the die area and `VDD` and `VSS` as pg_pin groups | `write_timing_model`, one OpenROAD session a corner, then `scripts/liberty_view.py` |
+| `stub_router_func.sdc`, `stub_router_shift.sdc` | constraints of each mode with the reference register of the port budgets written out, so that they read without the `sdc.tcl` of `signoff` | `write_sdc` after `constraints/func.sdc`, or after `constraints/shift.sdc` read as the flow reads it, one session a mode with both sign-off corners loaded |
 | `stub_router.v` | final netlist without fill and tap cells | `write_verilog` |
 | `stub_router.spef` | extracted parasitics | copy of `6_final.spef` |
-| `stub_router.sdc` | functional constraints with the reference register of the port budgets written out, so that they read without the `sdc.tcl` of `signoff` | `write_sdc` after `constraints/func.sdc`, with both sign-off corners loaded |
-| `stub_router.gds` | streamed layout | copy of `6_final.gds` |
+| `stub_router.gds` | streamed layout | copy of `eco/7_eco.gds` |
+
+The recovery only swaps cells between Vt flavours of one footprint and keeps every wire and via, and the SPEF holds
+no pin capacitance, so the parasitics of the closed block are shipped unchanged.
+
+The pin file is checked before the target completes (`scripts/check_pins.tcl`). Every link pin must be on the west
+edge on M4 or M6, each link's pins must stand together, and the links must run rx0, tx0 ... rx5, tx5, rx6, rx7 from
+north to south in the file. `make test-views` runs the check on a copy with the lines of `rx1_valid` and
+`tx1_valid` swapped and on one with `tx2_data[5]` moved to the south edge, and fails unless the check fails on both.
+
+`write_timing_model` gives the cell area as the block's area and lists the supplies as input pins, so
+`scripts/liberty_view.py` corrects every model to the die area and to pg_pin groups, with a voltage map at the
+corner's voltage. Each model is then read by OpenSTA in a fresh OpenROAD session and by Yosys (`read_liberty -lib`),
+and the target fails on an error or on a supply that is still a port.
 
 Each timing model is written with only its own corner's libraries loaded, because with several corners loaded the
 fast model takes the slow clock-to-output. The models are written from the functional constraints without their
@@ -90,15 +107,20 @@ driving cells and loads, because `write_timing_model` counts them into every arc
 extraction rules hold one corner, so every model reads the same parasitics. The models carry no OCV derate (at SS
 and 10 fF, `tx0_data[0]` reads 396 ps in the model and 417 ps in flat timing with the 5% derates). They rest on the
 typical view of the memories, so their figures are estimates. In functional mode `scan_en` is held low, so it has
-no arc, and no model of shift mode is written. Each model gives 10,697 um2 as the area of the block, not the die's
-19,658 um2, and lists `VDD` and `VSS` as plain input pins.
+no arc, and no model of shift mode is written.
 
-`make views` on the build of run r03 wrote all nine files in about six minutes, with a LEF of 113.94 x 170.91 um
-and 704 pins. The views of run r02 were written from a copy of its final database in about six minutes with four threads. The
-LEF is 114.48 x 171.72 um and holds 704 pins (702 signal ports, `VDD` and `VSS`), each with the same shapes as in
-the DEF. Its obstructions cover M1 to M7 from x = 0 to 113.4 um, so the east core margin of 1.08 um is left open
-to routing at the top. In every model `clk` has its clock-tree paths and 700 of the 701 other signal ports have
-timing arcs.
+On a copy of the final database of run r02 (51,133 cells, die 114.48 x 171.72 um) and a leakage recovery of it to
+88.0% RVT, which is not a recorded run, `make -j4 views THREADS=1` wrote the ten files in 2.5 to 3 minutes. Builds
+from an empty views folder at one and at two threads a session gave the same files byte for byte. The views in
+`views/` come from that copy. Every model gives 19,658.5 um2 as its area, and the pin file holds 702 ports, 682 of
+them link pins. A fresh extraction of the recovered database gave the same SPEF as the copy except for its date and
+the cell names in its `*D` entries, which the copy gives in their flavours before the recovery.
+
+Before the views moved to the recovered database, those of run r02 were written from the same copy of its final
+database in about six minutes with four threads. The LEF is 114.48 x 171.72 um and holds 704 pins (702 signal
+ports, `VDD` and `VSS`), each with the same shapes as in the DEF. Its obstructions cover M1 to M7 from x = 0 to
+113.4 um, so the east core margin of 1.08 um is left open to routing at the top. In every model `clk` has its
+clock-tree paths and 700 of the 701 other signal ports have timing arcs.
 
 | corner | `tx0_data[0]` clock-to-output, rising, at 1.44 / 11.52 fF | clock-tree path, min to max | `rx0_data[0]` setup / hold |
 |---|---|---|---|
@@ -106,10 +128,10 @@ timing arcs.
 | TT | 277.5 / 294.9 ps | 135.0 to 213.2 ps | -128.1 / 148.6 ps |
 | FF | 222.7 / 235.0 ps | 112.7 to 173.0 ps | -108.7 / 124.9 ps |
 
-The netlist, parasitics and constraints were read back into OpenROAD at SS and at FF, one corner a session, and
-the constraints gave no warning. They gave the slack that sign-off gave, +16.0 ps of setup and +6.3 ps of hold at SS and +1.7 ps
-of hold at FF. Only setup at FF differs, with +296.1 ps against sign-off's +297.5 ps. That path starts at
-`tx1_ready`, and sign-off chooses the reference register at each corner alone.
+The netlist, parasitics and constraints were read back into OpenROAD at SS and at FF, one corner a session, and the
+constraints gave no warning. They gave the slack that sign-off gave, +16.0 ps of setup and +6.3 ps of hold at SS
+and +1.7 ps of hold at FF. Only setup at FF differs, with +296.1 ps against sign-off's +297.5 ps. That path starts
+at `tx1_ready`, and sign-off chooses the reference register at each corner alone.
 
 ### Leakage recovery
 
