@@ -28,7 +28,7 @@ R4        Stubs of a disabled link still queued when the frame is        serious
           or lost uncounted.
 R5        A registered ``txN_ready`` either loses a word when ready      serious  The ``txN_ready`` pin holds the output register and one spare  ``backpressure``
           falls or sends every other cycle, which makes a readout longer          entry. Every other register uses the registered copy.
-          than the next frame's arrival and throttles the links to 0.155.
+          than the next frame's arrival and throttles links to 0.155.
 R6        A 15 um spine cannot hold eight queues (about 2,580 um2        serious  Shared storage reduces the buffers. The spine is about 30 um   placement and global route of the
           against 2,475 um2), and the head buses need every M5 and M7             wide, and the buses may run over the odd buffer column.        full block (run records)
           track in that width.
@@ -49,10 +49,10 @@ P1        A board holding tx0_ready low for longer than the timeout      serious
 P2        A 3-bit frame number lets a link that rejoins eight frames     serious  Markers carry 12-bit frame numbers and each link tracks its    ``silent_link``
           late have its old stubs admitted into a newer frame.                    full expected frame. After a substitute marker the link drops
                                                                                   items until a marker shows that it has caught up.
-P3        After reset, one silent link keeps the window shut and holds   serious  The window opens from the links that have reported once the   ``reset``
+P3        After reset, one silent link keeps the window shut and holds   serious  The window opens from the links that have reported once the    ``reset``
           rx0, so configuration cannot reach the block.                           timeout has counted from the end of reset. The silent link
                                                                                   resynchronizes at its first marker.
-P4        A reset inside a configuration packet makes its continuation   serious  Control words carry a type that separates markers, headers    ``reset``
+P4        A reset inside a configuration packet makes its continuation   serious  Control words carry a type that separates markers, headers     ``reset``
           words decode as markers or new requests.                                and continuation words. After reset, continuation words are
                                                                                   discarded until a header.
 P5        Disabling a link sets ``err`` again in every frame, so the     minor    Substitute markers of a disabled link set no error.            ``disable``
@@ -73,3 +73,4 @@ W1        A probe of the bench: when every pipeline holds a stub at the  minor  
                                                                                   writes in 99 edges, and the bench requires 0.95. No RTL
                                                                                   change.
 ========= ============================================================== ======== ============================================================== ==================================
+

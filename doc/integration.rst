@@ -59,8 +59,9 @@ straps of the block's grid and stand in the LEF only, not in the pin file.
 The timing models are written without the constraints' port drivers and loads, so the chip's own drivers and loads
 apply. They carry no OCV derate, and the chip applies its own. Each rests on the memories' typical view, so its arcs
 are estimates. ``scan_en`` is held low in functional mode, so it has no arc, and no model of shift mode is written.
-The area in the models is not the die's, and they list ``VDD`` and ``VSS`` as plain input pins. The memories have no
-layout in the kit, so they stay empty cells in the stream.
+Each model gives the die area as the cell's area and ``VDD`` and ``VSS`` as power and ground pins, with a voltage
+map at the corner's supply (0.63 V at SS, 0.7 V at TT, 0.77 V at FF). The memories have no layout in the kit, so
+they stay empty cells in the stream.
 
 
 Outline and pins
@@ -180,7 +181,7 @@ edge                ports
 =================== ==========================================================================================
 up to R + 1         receive words transferred are discarded by the reset
 after R + 1         every ``rxN_ready``, ``txN_valid`` and ``txN_last`` is low
-after R + 2         ``err`` is low and ``scan_out`` is known. The units stay in reset through edge X + 1
+after R + 2         ``err`` is low. The units stay in reset through edge X + 1
 X + 2               ``rxN_ready`` rises at the earliest
 X + 3               the first receive transfer after reset
 after reset         ``txN_valid`` stays low until the first word after reset (a reply or a frame readout)
@@ -325,7 +326,6 @@ Not checked:
 
 - No chip-level run exists. The orientations, the 0.192 um origin grid, the halo, the channel at the west pins, the
   chip grid's drop and the routing above the block have not been tried in a chip.
-- The views of ``eco/7_eco`` have not been written yet. Those of run r03 were written from ``6_final``.
 - The chip's wires on M8 and M9 couple onto the block's M7 wires, which neither the block's SPEF nor its timing
   models contain.
 - The abstract carries no antenna data, so the antenna effect of the chip's link wires on the block's pin

@@ -15,7 +15,7 @@ r01b  PIPELINES = 3                     placement      -3.5       -17.6     not 
 r01c  PIPELINES = 2                     placement      -2.2       -5.6      not run   not run    not run   6,949
 r02   PIPELINES = 2, balanced tree      route          +16.0      0.0       +1.7      0          0         7,670
 r03   frozen RTL, make signoff          route          +7.0       0.0       +0.4      0          0         7,682
-r04   r03 after leakage recovery     ECO            +7.4       0.0       +4.5      0          0         7,682
+r04   r03 after leakage recovery        ECO            +7.4       0.0       +4.5      0          0         7,682
 ===== ================================= ============== ========== ========= ========= ========== ========= ============
 
 Records:
