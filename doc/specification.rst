@@ -1,6 +1,6 @@
-=====================================
+========================================
 Khondalite-SCR stub router (stub_router)
-=====================================
+========================================
 
 The stub router is the concentrator of one detector quadrant in the Level-1 track-trigger back end. It receives
 module-local stubs on eight receive links, converts them to global coordinates with a per-module table, assigns
