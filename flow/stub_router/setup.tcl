@@ -109,11 +109,16 @@ set extraction_rules $platform/rcx_patterns.rules
 # global route
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 50
-# detailed routing and extraction took 3.3 ps of hold at FF from the global-route estimate in run r02
-set global_route_hold_margin 10
+# the routed hold stage takes the rest, so global route keeps the clock tree's margin
+set global_route_hold_margin 5
 
 # detailed route
 set route_iterations 64
+
+# routed hold
+set hold_swap_margin 3
+set hold_swap_setup_floor 100
+set hold_swap_rounds 4
 
 # fill
 # the placer fills each gap with fill cells of its neighbours' Vt implant, so every flavour in the rows is listed
