@@ -13,16 +13,14 @@ global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file $stage_dir/5_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# Setup in func first, then hold at both corners and in both modes (scan_en free), so that setup moves
-# cannot take back the hold fix. Run r03 ended this stage at 1.6 ps of hold at FF against a 5 ps target,
-# and routing left 0.4 ps.
+# hold at both corners and in both modes (scan_en free), then setup in func
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $global_route_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $stage_dir/5_1_grt_congestion_repair.rpt

@@ -88,6 +88,9 @@ set place_density 0.62
 set setup_margin 0
 set max_displacement {100 20}
 set report_slack 50
+# In run r05 a repair buffer drove 85 pins, and once extracted its net was 4 to 22 ps over the
+# 320 ps slew limit, which the placement and global-route estimates had not shown.
+set max_fanout 32
 
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
@@ -109,8 +112,6 @@ set extraction_rules $platform/rcx_patterns.rules
 # global route
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 50
-# the routed hold stage takes the rest, so global route keeps the clock tree's margin
-set global_route_hold_margin 5
 
 # detailed route
 set route_iterations 64
