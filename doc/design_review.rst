@@ -74,3 +74,48 @@ W1        A probe of the bench: when every pipeline holds a stub at the  minor  
                                                                                   change.
 ========= ============================================================== ======== ============================================================== ==================================
 
+
+
+Closure and hand-off findings
+=============================
+
+Reading the closed block of run r03 and its leakage recovery (run r04) gave eleven more findings, five on sign-off
+(C1 to C5) and six on the hand-off (H1 to H6), and run r05, one ``make signoff RECORD=1`` from a clean clone, gave
+one more (C6).
+
+========= ============================================================== ======== ============================================================== ==================================
+finding   case                                                           severity fix                                                            covered by
+========= ============================================================== ======== ============================================================== ==================================
+C1        The specification's limits gained a goal on the outline,       minor    The limits were copied again. ``goals`` judges                 r05, ``lock`` and ``goals`` on
+          ``die_area_um2`` at most 19,500 um2.                                    ``die_area_um2`` on both configurations.                       both configurations
+C2        ``runs/signoff.csv`` held run r02's figures for                minor    Both names' rows were written by the record run r05 and        r05, ``record``
+          ``stub_router``, while the README quoted r03's.                         checked against the README and the run index.
+C3        ``make signoff`` left the leakage recovery out, though the     serious  ``make signoff`` builds the recovery and the views and runs    r05
+          recovered database is what ships.                                       ``signoff run`` on both configurations. ``RECORD=1`` records
+                                                                                  both and ``RELEASE=1`` gives ``--release`` to both.
+C4        The own scripts judged the closed block only, and the reset    serious  Scan shift, Vt shares and clock skew run on ``6_final`` and    r05, own scripts on both
+          check only the synthesized netlist. On r02's final netlist              on ``eco/7_eco``, the reset check on the synthesized and both  databases
+          five ``scan_out`` pins were unknown after reset, as each chain          final netlists. Each chain reaches ``scan_out`` through an
+          ends on a data register that reset does not clear.                      AND with ``scan_en``, so the pin is low in function.
+C5        Hold at FF was met by 0.4 ps (r03). In run r05, with hold      serious  Stage ``5_3_hold`` moves the data cells of every hold path     r05 showed the miss. The fix
+          repaired to 10 ps after setup at global route, ``addr_in[5]``           under 3 ps on the extracted wires to RVT, with placement and   awaits the next full run
+          of table 3 still ended at -1.1 ps, having lost over 10 ps in            wiring kept. Global route returns to r03's repair. On r05's
+          routing. Of the 20 worst ends six are macro inputs.                     routed database the stage moved two cells.
+C6        Run r05 put a repair buffer's 85-pin net up to 22 ps over the  serious  The placement repair caps fanout at 32, which splits 251 nets  awaits the next full run
+          320 ps slew limit once extracted, on both databases.                    with 721 buffers on r05's placed database.
+H1        The views were written from the closed block, not the          serious  ``make views`` reads ``eco/7_eco``. Its parasitics are those   r05 views
+          recovered database that ships.                                          of ``6_final``, since the recovery keeps every wire.
+H2        No pin file was handed over.                                   minor    ``stub_router.pins`` lists every signal port with direction,   ``make test-views``
+                                                                                  edge, layer, centre and size. The views step fails unless the
+                                                                                  links run rx0, tx0 ... rx5, tx5, rx6, rx7 north to south on
+                                                                                  M4 and M6.
+H3        The timing models gave 10,697 um2 as area and ``VDD`` and      minor    A step of the views script sets the die area and makes the     r05 views, read back by OpenSTA
+          ``VSS`` as input pins.                                                  supplies pg_pin groups with a voltage map.                     and Yosys
+H4        Shift mode had no hand-off constraints.                        minor    ``stub_router_shift.sdc`` is written beside the functional     r05 views
+                                                                                  one, each with its reference register by name.
+H5        The hand-off could not be compared with a later build.         minor    ``make views-commit`` copies the text views to ``views/``,     open: the views wait for a
+                                                                                  which ``[[rebuilt]]`` of the recovery's configuration is to    signed-off database
+                                                                                  name.
+H6        The layout picture showed no design at the README's width.     minor    ``make picture`` colours the cells by unit over the macros and r05 picture
+                                                                                  pins.
+========= ============================================================== ======== ============================================================== ==================================

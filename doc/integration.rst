@@ -8,8 +8,9 @@ the quadrant's link block, because every receive and transmit link has its pins 
 over from the leakage-recovered database (``eco/7_eco`` of the flow folder), which has the placement, wiring and
 pins of the closed block.
 
-Every figure names the run that gave it. Run r03 is the closed block and run r04 the leakage recovery on it, and the
-next full run (r05) will replace most of them. The memories (fakeram7_128x64, fakeregfile_128x64) have a typical
+Every figure names the run that gave it. Run r03 is the closed block and run r04 the leakage recovery on it, both
+signed off. The later run r05 did not sign off (hold at FF and slew limits), so these notes keep the figures of r03
+and r04 until a full run signs off again. The memories (fakeram7_128x64, fakeregfile_128x64) have a typical
 timing view only, which sign-off uses at every corner with a 10% derate, so every figure that rests on them is
 marked as an estimate.
 
@@ -210,7 +211,9 @@ r03   8        1,178 (9,424 in all)   200 MHz, every chain returns its  ``scan_o
                                       pattern after exactly its length  after 1,178 cycles, not inverted
 ===== ======== ====================== ================================= ==================================
 
-The shift was simulated on the routed netlist with Icarus and the kit's cell models (``scripts/scan_shift.sh``).
+The shift was simulated on the routed netlist with Icarus and the kit's cell models (``scripts/scan_shift.sh``). From run r05 on, each chain reaches its ``scan_out`` pin through an AND gate with ``scan_en``, so ``scan_out`` is
+low in function. The four-state reset check of r05 found every control output and ``scan_out`` known from edge
+R + 2 in the synthesized netlist and in both final netlists.
 
 
 Power

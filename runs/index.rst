@@ -16,6 +16,8 @@ r01c  PIPELINES = 2                     placement      -2.2       -5.6      not 
 r02   PIPELINES = 2, balanced tree      route          +16.0      0.0       +1.7      0          0         7,670
 r03   frozen RTL, make signoff          route          +7.0       0.0       +0.4      0          0         7,682
 r04   r03 after leakage recovery        ECO            +7.4       0.0       +4.5      0          0         7,682
+r05   make signoff, closed block        route          +0.7       0.0       -1.1      0          0         7,820
+r05   make signoff, after recovery      ECO            +2.3       0.0       +8.6      0          0         7,820
 ===== ================================= ============== ========== ========= ========= ========== ========= ============
 
 Records:
@@ -26,3 +28,6 @@ Records:
 - ``r03_signoff.rst``: the last RTL changes, the RTL freeze and one ``make signoff`` from a clean clone, which
   gave SIGNOFF PASS with every own script passing.
 - ``r04_leakage.rst``: the leakage recovery by Vt swaps on the closed block of r03, to 88.1% RVT.
+- ``r05_closure.rst``: one ``make signoff`` that builds and judges the closed block, its leakage recovery and the
+  hand-off views. Both configurations failed (hold at FF and slew on the closed block, slew after recovery), and
+  the flow changes that answer them were committed after the run.

@@ -7,42 +7,54 @@ sorted by bunch crossing, to two processing-board slots on six transmit links. I
 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), one flat level with 51,308 standard cells, four
 fakeram7_128x64 tables and six fakeregfile_128x64 reorder buffers. The chip carries four instances.
 
-<img src="runs/pictures/r03_route.png" width="240" alt="routed stub_router: reorder buffers in two staggered columns near the west edge, tables on the east edge">
+<img src="runs/pictures/r05_units_small.png" width="240" alt="routed stub_router with its cells coloured by unit: link inputs and reorder ports at the west edge around the reorder buffers, output buffers and crossbar in the middle, the pipelines beside the tables on the east edge">
 
-The routed block (run r03): the reorder buffers stand in two staggered columns near the west edge, where every link
-pin lies, and the tables are flush with the east edge.
+The routed block of run r05 after leakage recovery, cells coloured by unit (`make picture`): link inputs (blue) and
+reorder ports (orange) along the west edge, where every link pin lies, around the two staggered columns of reorder
+buffers (B0 to B5), the output buffers and crossbar (purple) in the middle, frame control and configuration
+(vermillion), and pipeline 0 (green) and pipeline 1 (sky blue) beside the tables (T0 to T3) on the east edge.
+Clock-tree and delay cells are grey. The data flow runs east to the tables and folds back west to the transmit
+pins. The full picture with its legend is `runs/pictures/r05_units.png`.
 
 ## Status
 
 The RTL is frozen at commit `6c31193`. Later RTL changes need a reason from a report, a review or a failing test.
 
-One `make signoff RECORD=1 THREADS=8` from a clean clone of that commit (run r03) built the routed, scanned and
-streamed block, and `signoff run signoff/stub_router.toml` on it gave **SIGNOFF PASS**: 28 checks passed, among them
-slack in both modes at SS, TT and FF, DRC, LVS, static IR drop, clocks, equivalence to the RTL, gate-level
-simulation of both netlists, coverage (100% of lines and branches) and mutants (30 of 30, and 20 of 20 in control
-logic), and 6 had nothing to judge. Every own script passed on the same build. `runs/signoff.csv` holds the figures
-of that run. The memories have only a typical timing view, so every figure that rests on them is an estimate.
+**The block is not signed off at present.** The last full run, r05, was one `make signoff RECORD=1 THREADS=8`
+from a clean clone of commit `5225461`. It built the closed block, its leakage recovery and the hand-off views,
+and ran `signoff` on both configurations and every own script on both databases:
+
+| configuration | verdict | failed |
+|---|---|---|
+| `signoff/stub_router.toml` (closed block, `6_final`) | SIGNOFF FAIL, 26 passed | `slack`: hold at FF -1.1 ps on `addr_in[5]` of table 3; `electrical`: 30 pins of one 85-pin net up to 342 ps against the 320 ps slew limit |
+| `signoff/stub_router_eco.toml` (leakage recovery, `eco/7_eco`) | SIGNOFF FAIL, 28 passed | `electrical`: 15 pins of the same net up to 331 ps at FF; `slack` and `frozen` passed |
+
+Both misses stand in `signoff/pending`. Three flow changes that answer them were committed after r05 (commits
+`2d4ea19` and `3ed6027`): a routed hold stage that moves the failing path's cells to RVT, r03's hold repair at
+global route, and a fanout cap of 32 in the placement repair. They have not run through detailed routing yet, and
+the next full run judges them (`runs/r05_closure.rst`). Runs r03 and r04, on the same RTL with the earlier flow,
+gave SIGNOFF PASS on both configurations (`runs/r03_signoff.rst`, `runs/r04_leakage.rst`).
+
+`runs/signoff.csv` holds run r05 for both names. The memories have only a typical timing view, so every figure
+that rests on them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +7.0 ps at SS, extracted | r03 |
-| hold | met in both modes at every corner, 8 ps uncertainty | +7.8 ps at SS, +0.4 ps at FF, extracted | r03 |
-| latency, pin to reorder buffer | at most 12 cycles | 11 (`latency_cycles`) | bench `latency` |
-| writes into one port | 1.0 per cycle | 1.0 (`port_write_rate`) | bench `burst` |
-| sustained workload | 0.2 stubs per link per cycle, no drops | 0.2 and 0 drops (`workload_link_rate`, `workload_drops`) | bench `workload` |
-| floorplan | 1.5:1, long edge west, 52% starting utilization | 113.94 x 170.91 um die, 51.9% at the floorplan | r03 |
-| port budgets | 400/450 ps links, 500 ps reset, 550 ps err | met, port registers within 8.0 ps of the mean at SS | r03 |
-| SLVT share | at most 32% | 0.7% of 51,308 cells | r03 |
-| RVT share after leakage recovery | at least 35% | 88.1% (SLVT 0.7%), standard-cell leakage at TT 67.2 to 21.5 uW, setup +7.4 ps and hold +4.5 ps after it | r04 |
-| static IR drop | 2% per rail | 1.25% (8.8 mV, VSS) at 91.2 mW, an estimate on the macros' stated power | r03 |
-| DRC, LVS | clean | clean (the DRC deck ran on 44 of 216 windows, as signoff chooses) | r03 |
-| placed cells | about 50,000 | 51,308 routed, 9,424 flip-flops | r03 |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +0.7 ps at SS on the closed block, +2.3 ps after recovery (r03: +7.0 ps) | r05 |
+| hold | met in both modes at every corner, 8 ps uncertainty | **-1.1 ps at FF** on the closed block, +8.6 ps after recovery | r05 |
+| latency, pin to reorder buffer | at most 12 cycles | 11 (`latency_cycles`) | r05 bench `latency` |
+| writes into one port | 1.0 per cycle | 1.0 (`port_write_rate`) | r05 bench `burst` |
+| sustained workload | 0.2 stubs per link per cycle, no drops | 0.2 and 0 drops (`workload_link_rate`, `workload_drops`) | r05 bench `workload` |
+| outline | at most 19,500 um2 (goal), 1.5:1, long edge west, 52% starting utilization | 113.94 x 170.91 um die (19,473.5 um2) | r05 |
+| electrical | Liberty's and the SDC's slew and capacitance limits | **30 pins over the slew limit** on the closed block | r05 |
+| SLVT share | at most 32% | 0.6% of 52,659 cells | r05 |
+| RVT share after leakage recovery | at least 35% | 88.5%, standard-cell leakage at TT 67.5 to 21.4 uW | r05 |
+| static IR drop, DRC, LVS | 2% per rail, clean, clean | 1.26% (8.8 mV) at 91.2 mW (an estimate on the memories' stated power), clean, clean (DRC on the windows that signoff chooses) | r05 |
+| placed cells | about 50,000 | 52,659 routed | r05 |
 
-The leakage recovery (run r04) then passed `signoff run signoff/stub_router_eco.toml` too: SIGNOFF PASS, 29
-checks, with `frozen` showing no change to placement or wiring.
-
-Open: hold at FF is met by only 0.4 ps on the closed block (table 3, `addr_in[5]`; 4.5 ps after the recovery), and the `rtl` check rests on random simulation
-for two register bits (`config_word[30]`, `config_word[31]`). See `runs/r03_signoff.rst`.
+Also open: the `rtl` check rests on random simulation for two register bits (`config_word[30]`,
+`config_word[31]`), and the hand-off views are not yet committed under `views/`, because they are to come from a
+signed-off database.
 
 ## Building and testing
 
@@ -61,7 +73,7 @@ database. It takes about 12 minutes with four threads.
 | `make check-flow`, `make check-targets` | unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies; floorplan and scan targets |
 | `make model` | the Murphi models of the frame protocol and the output pipeline |
 | `make views` | the hand-off views of the leakage-recovered block, in `build/flow/views` (`make views-commit` copies the text views into `views/`) |
-| `make signoff` | the flow to GDS, the full `signoff` run and the own scripts |
+| `make signoff` | the flow to GDS, the leakage recovery and the views, `signoff run` on both configurations and the own scripts on both databases (`RECORD=1` records both runs, `RELEASE=1` gives them `--release`) |
 | `make eco` | the leakage recovery on `6_final.odb`, in `build/flow/eco`, with the Vt shares |
 | `make signoff-eco` | `make eco`, then `signoff run signoff/stub_router_eco.toml` on its database and GDS |
 
@@ -139,8 +151,8 @@ at `tx1_ready`, and sign-off chooses the reference register at each corner alone
 below 10 ps of setup or 1 ps of hold at any corner and mode (`flow/lib/eco_leakage.tcl`, settings in
 `flow/stub_router/eco.tcl`). The flavours share footprints, so the routing stays as it is.
 `signoff/stub_router_eco.toml` judges the result with the block's limits and a `[frozen]` table that keeps ports,
-logic, clock tree, placement, pins and every layer of the closed database. `make signoff` does not run it, because
-the recovery comes after the block closes. On run r03 (run r04) RVT rose from 0% to 88.1%, TT leakage of the
+logic, clock tree, placement, pins and every layer of the closed database. `make signoff` runs the recovery and
+judges both databases. On run r03 (run r04) RVT rose from 0% to 88.1%, TT leakage of the
 standard cells fell from 67.2 to 21.5 uW and that of the block from 1,356.3 to 1,310.5 uW, as the memories take
 1,289.0 uW.
 
@@ -148,14 +160,15 @@ standard cells fell from 67.2 to 21.5 uW and that of the block from 1,356.3 to 1
 
 `signoff` does not trace scan chains, simulate the reset in four states or measure the Vt mix, so the project
 checks these itself. `make own-checks` runs every script on the newest database of the flow (`6_final.odb`, else
-`4_clock.odb`, else `3_scan.odb`), and `make signoff` runs them after `signoff run signoff/stub_router.toml -j 8`
-(`make signoff RECORD=1` also records the figures in `runs/signoff.csv`). `make -k own-checks` runs them all even
+`4_clock.odb`, else `3_scan.odb`), and `make own-checks-all` runs them on `6_final` and again on `eco/7_eco` with
+its own netlist and the RVT bar. `make signoff` runs `make own-checks-all` beside its two `signoff` runs. The
+reset check runs on the synthesized netlist and on each final netlist. `make -k own-checks` runs them all even
 when one fails. Each script was seen to fail on a planted fault, and `make test-own-checks` repeats those runs.
 
 | script | make target | checks | planted fault (make target) |
 |---|---|---|---|
 | `scripts/scan_shift.sh` | `scan-shift` | a pseudo-random pattern longer than every chain, shifted with `scan_en` high at 200 MHz through the database's netlist (Icarus, the kit's cell models), comes out of every `scan_out` after exactly the chain's length, with its inversion parity | one flip-flop's SE tied low (`test-scan-shift`) |
-| `scripts/reset_x.sh` | `reset-x` | after reset has acted (edge R + 2 on, see the specification's Reset section), `rxN_ready`, `txN_valid`, `txN_last`, `err` and `scan_out` are never X or Z in 500 idle cycles of the synthesized netlist, with every flip-flop and memory starting unknown and `rst_n` low at three edges | the reset pin register's D input tied high (`test-reset-x`) |
+| `scripts/reset_x.sh` | `reset-x` | after reset has acted (edge R + 2 on, see the specification's Reset section), `rxN_ready`, `txN_valid`, `txN_last`, `err` and `scan_out` are never X or Z in 500 idle cycles of the synthesized netlist and of each final netlist, with every flip-flop and memory starting unknown and `rst_n` low at three edges | the reset pin register's D input tied high (`test-reset-x`) |
 | `scripts/vt_shares.tcl` | `vt-shares` | SLVT at most 32% of the standard cells (taps and fill excluded). RVT at least 35% only with `VT_ECO=1`, for the leakage recovery's database | every LVT cell swapped to SLVT, and the closed database run with `VT_ECO=1` (`test-vt-shares`) |
 | `scripts/utilization.tcl` | `utilization` | a 1.5:1 core standing on its long west edge, and 52% utilization (cells and macros, taps apart) at the floorplan within one point; reports the final one | a fifth fakeram7_128x64 added to the floorplan (`test-utilization`) |
 | `scripts/clock_skew.tcl` | `clock-skew` | insertion delay and skew over every flip-flop and over the registers at the link ports and `err`, one OpenROAD session at each of SS, TT and FF with propagated clocks; fails when a port register lies further from the mean arrival than 5% of the period or 30 ps, whichever is wider | four delay cells in the clock of the register behind `rx0_ready` (`test-clock-skew`) |
