@@ -117,7 +117,10 @@ set congestion_iterations 50
 set route_iterations 64
 
 # routed hold
-set hold_swap_margin 3
+# Flat chip timing has read hold inside an ASAP7 block 4 to 6 ps worse than the block alone (the sign-off
+# tool's closing notes, ASAP7 at 20,000 cells and more), so the block keeps 6 ps where a Vt swap can give it.
+# On run r05's routed database 6 ps moved 4 cells and left one end under it, which no swap can mend.
+set hold_swap_margin 6
 set hold_swap_setup_floor 100
 set hold_swap_rounds 4
 
