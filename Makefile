@@ -38,7 +38,7 @@ SCAN_SETUP := $(call setup_hash,kit views|timing views|scan)
 CLOCK_SETUP := $(call setup_hash,kit views|timing views|routing|placement|clock tree)
 GRT_SETUP := $(call setup_hash,kit views|timing views|routing|placement|clock tree|routed timing|global route)
 ROUTE_SETUP := $(call setup_hash,kit views|routing|detailed route)
-HOLD_SETUP := $(call setup_hash,kit views|timing views|routing|routed timing|routed hold)
+VT_SETUP := $(call setup_hash,kit views|timing views|routing|routed timing|routed vt swaps)
 FINAL_SETUP := $(call setup_hash,kit views|timing views|routing|routed timing|fill)
 
 SYNTH_INPUTS := flow/lib/synth.tcl $(RTL_FILES)
@@ -51,7 +51,7 @@ PLACE_INPUTS := flow/lib/load.tcl flow/lib/detail_place.tcl flow/lib/report.tcl 
 CLOCK_INPUTS := flow/lib/load.tcl flow/lib/clock.tcl $(DESIGN_DIR)/clock.tcl constraints/func.sdc
 GRT_INPUTS := flow/lib/load.tcl flow/lib/global_route.tcl flow/lib/report.tcl constraints/func.sdc constraints/shift.sdc
 ROUTE_INPUTS := flow/lib/load.tcl flow/lib/detail_route.tcl
-HOLD_INPUTS := flow/lib/load.tcl flow/lib/hold_swap.tcl flow/lib/report.tcl constraints/func.sdc
+VT_INPUTS := flow/lib/load.tcl flow/lib/vt_swap.tcl flow/lib/report.tcl constraints/func.sdc
 FINAL_INPUTS := flow/lib/load.tcl flow/lib/final.tcl flow/lib/report.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: help synth floorplan place clock grt route gds ci-flow check-flow check-targets test-check-flow test-check-targets early clean-flow FORCE
@@ -102,8 +102,8 @@ $(FLOW_DIR)/5_1_grt.inputs: INPUTS = $(GRT_INPUTS)
 $(FLOW_DIR)/5_1_grt.inputs: SETUP = $(GRT_SETUP)
 $(FLOW_DIR)/5_2_route.inputs: INPUTS = $(ROUTE_INPUTS)
 $(FLOW_DIR)/5_2_route.inputs: SETUP = $(ROUTE_SETUP)
-$(FLOW_DIR)/5_3_hold.inputs: INPUTS = $(HOLD_INPUTS)
-$(FLOW_DIR)/5_3_hold.inputs: SETUP = $(HOLD_SETUP)
+$(FLOW_DIR)/5_3_vt.inputs: INPUTS = $(VT_INPUTS)
+$(FLOW_DIR)/5_3_vt.inputs: SETUP = $(VT_SETUP)
 $(FLOW_DIR)/6_final.inputs: INPUTS = $(FINAL_INPUTS)
 $(FLOW_DIR)/6_final.inputs: SETUP = $(FINAL_SETUP)
 $(FLOW_DIR)/%.inputs: FORCE
@@ -140,11 +140,11 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.inputs $(FLOW_DIR)/4_clock.odb
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.inputs $(FLOW_DIR)/5_1_grt.odb
 	@$(RUN) 5_2_route $(OPENROAD) flow/lib/detail_route.tcl
 
-$(FLOW_DIR)/5_3_hold.odb: $(FLOW_DIR)/5_3_hold.inputs $(FLOW_DIR)/5_2_route.odb
-	@$(RUN) 5_3_hold $(OPENROAD) flow/lib/hold_swap.tcl
+$(FLOW_DIR)/5_3_vt.odb: $(FLOW_DIR)/5_3_vt.inputs $(FLOW_DIR)/5_2_route.odb
+	@$(RUN) 5_3_vt $(OPENROAD) flow/lib/vt_swap.tcl
 
 # the def, netlist and spef are written by the same run
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs $(FLOW_DIR)/5_3_hold.odb
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs $(FLOW_DIR)/5_3_vt.odb
 	@$(RUN) 6_final $(OPENROAD) flow/lib/final.tcl
 
 # the kit's layer map and lef views, with lef paths relative to the def's folder as klayout reads them

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
 
-load_stage_corners 5_3_hold
+load_stage_corners 5_3_vt
 set_timing_views $func_sdc
 set ::clock_tree_built 1
 read_sdc $func_sdc

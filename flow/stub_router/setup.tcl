@@ -116,10 +116,15 @@ set congestion_iterations 50
 # detailed route
 set route_iterations 64
 
-# routed hold
+# routed vt swaps
 # Flat chip timing has read hold inside an ASAP7 block 4 to 6 ps worse than the block alone (the sign-off
-# tool's closing notes, ASAP7 at 20,000 cells and more), so the block keeps 6 ps where a Vt swap can give it.
-# On run r05's routed database 6 ps moved 4 cells and left one end under it, which no swap can mend.
+# tool's closing notes, ASAP7 at 20,000 cells and more), so the block keeps 6 ps of hold where a swap to RVT
+# can give it. Setup paths under 15 ps at SS take SLVT cells where the cell keeps 20 ps of hold, which leaves
+# the leakage recovery its 10 ps floor.
+set setup_swap_margin 15
+set setup_swap_hold_floor 20
+set setup_swap_max_cells 1000
+set setup_swap_rounds 4
 set hold_swap_margin 6
 set hold_swap_setup_floor 100
 set hold_swap_rounds 4
