@@ -51,7 +51,7 @@ PLACE_INPUTS := flow/lib/load.tcl flow/lib/detail_place.tcl flow/lib/report.tcl 
 CLOCK_INPUTS := flow/lib/load.tcl flow/lib/clock.tcl $(DESIGN_DIR)/clock.tcl constraints/func.sdc
 GRT_INPUTS := flow/lib/load.tcl flow/lib/global_route.tcl flow/lib/report.tcl constraints/func.sdc constraints/shift.sdc
 ROUTE_INPUTS := flow/lib/load.tcl flow/lib/detail_route.tcl
-VT_INPUTS := flow/lib/load.tcl flow/lib/vt_swap.tcl flow/lib/report.tcl constraints/func.sdc
+VT_INPUTS := flow/lib/load.tcl flow/lib/routed_extract.tcl flow/lib/vt_swap.tcl flow/lib/report.tcl constraints/func.sdc
 FINAL_INPUTS := flow/lib/load.tcl flow/lib/final.tcl flow/lib/report.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: help synth floorplan place clock grt route gds ci-flow check-flow check-targets test-check-flow test-check-targets early clean-flow FORCE
@@ -141,6 +141,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.inputs $(FLOW_DIR)/5_1_grt.odb
 	@$(RUN) 5_2_route $(OPENROAD) flow/lib/detail_route.tcl
 
 $(FLOW_DIR)/5_3_vt.odb: $(FLOW_DIR)/5_3_vt.inputs $(FLOW_DIR)/5_2_route.odb
+	@$(RUN) 5_3_extract $(OPENROAD) flow/lib/routed_extract.tcl
 	@$(RUN) 5_3_vt $(OPENROAD) flow/lib/vt_swap.tcl
 
 # the def, netlist and spef are written by the same run

@@ -6,10 +6,8 @@ set_timing_views $func_sdc
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
-# routed parasitics at both corners
-define_process_corner -ext_model_index 0 $extraction_rules
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $stage_dir/5_3_vt.spef
+# routed parasitics at both corners, extracted in a session of their own (flow/lib/routed_extract.tcl), since
+# extraction drops the router's patches from the database that this stage writes
 read_spef -corner slow $stage_dir/5_3_vt.spef
 read_spef -corner fast $stage_dir/5_3_vt.spef
 
@@ -90,6 +88,32 @@ for {set round 1} {$round <= $setup_swap_rounds} {incr round} {
     $round [llength $ends] $setup_swap_margin $count [worst_slack max]]
   if {!$count} break
 }
+
+# electrical: the driver of a net whose load pins see more than the slew threshold at either corner moves to
+# SLVT where it keeps the hold floor. In run r07 a fanout buffer (BUFx2, 32 loads) read 207 ps on the
+# placement estimate and 331 ps at sign-off, against the 320 ps limit.
+proc slow_nets {threshold} {
+  set drivers {}
+  foreach pin [get_pins * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "INF" || $slew <= $threshold} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [sta::sta_to_db_inst [$driver instance]]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+set drivers [slow_nets $slew_swap_threshold]
+set count 0
+foreach inst $drivers {
+  set twin [flavour_twin $inst SL]
+  if {$twin eq "NULL" || $twin eq "" || [instance_slack $inst slack_min] < $setup_swap_hold_floor} continue
+  dict set original $inst [$inst getMaster]
+  $inst swapMaster $twin
+  incr count
+}
+puts [format "slew swap: %d drivers over %.0f ps, %d to SLVT, %d drivers over it after" \
+  [llength $drivers] $slew_swap_threshold $count [llength [slow_nets $slew_swap_threshold]]]
 
 # a hold end that the SLVT cells took under the hold margin gets its cells back
 for {set pass 1} {$pass <= $setup_swap_rounds} {incr pass} {

@@ -120,11 +120,13 @@ set route_iterations 64
 # Flat chip timing has read hold inside an ASAP7 block 4 to 6 ps worse than the block alone (the sign-off
 # tool's closing notes, ASAP7 at 20,000 cells and more), so the block keeps 6 ps of hold where a swap to RVT
 # can give it. Setup paths under 15 ps at SS take SLVT cells where the cell keeps 20 ps of hold, which leaves
-# the leakage recovery its 10 ps floor.
+# the leakage recovery its 10 ps floor. Drivers of nets whose slew reads over 290 ps, 10% under the 320 ps
+# limit, take SLVT under the same hold floor.
 set setup_swap_margin 15
 set setup_swap_hold_floor 20
 set setup_swap_max_cells 1000
 set setup_swap_rounds 4
+set slew_swap_threshold 290
 set hold_swap_margin 6
 set hold_swap_setup_floor 100
 set hold_swap_rounds 4
