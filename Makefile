@@ -370,7 +370,7 @@ test-clock-skew: $(CLOCKED_DB)
 # so the wires stay and only the stream is written again
 ECO_DIR := $(FLOW_DIR)/eco
 ECO_RUN := scripts/run_stage.sh $(ECO_DIR)/logs
-ECO_SETUP := $(call setup_hash,kit views|timing views|routed timing)
+ECO_SETUP := $(call setup_hash,kit views|timing views|routed timing|routed vt swaps)
 ECO_INPUTS := flow/lib/load.tcl flow/lib/report.tcl flow/lib/eco_leakage.tcl $(DESIGN_DIR)/eco.tcl \
   constraints/func.sdc constraints/shift.sdc
 

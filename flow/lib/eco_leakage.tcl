@@ -231,11 +231,28 @@ proc settle {} {
 }
 
 # cells that may move to another flavour: logic and flip-flops, never a cell that drives a clock
+# drivers of nets whose load pins read more than the threshold of slew at any corner
+proc slow_drivers {threshold} {
+  set drivers [dict create]
+  foreach pin [get_pins * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "INF" || $slew <= $threshold} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [sta::sta_to_db_inst [$driver instance]] 1
+    }
+  }
+  return $drivers
+}
+
+# the electrical check in settle holds Liberty's limit with no margin, so the drivers that stage 5_3_vt moved
+# to SLVT for slew, and any other driver over its threshold, stay as they are
 proc recovery_candidates {flavour} {
   set found {}
+  set slow [slow_drivers $::slew_swap_threshold]
+  puts "[dict size $slow] drivers of nets over $::slew_swap_threshold ps of slew stay out of the recovery"
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [dict exists $slow $inst]} continue
     if {[string match *_ASAP7_75t_$flavour [$master getName]] || [flavour_twin $master $flavour] eq "NULL"} continue
     set drives_clock 0
     foreach pin [get_pins -of_objects [sta_instance $inst] -filter "direction == output"] {
