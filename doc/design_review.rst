@@ -80,8 +80,8 @@ Closure and hand-off findings
 =============================
 
 Reading the closed block of run r03 and its leakage recovery (run r04) gave eleven more findings, five on sign-off
-(C1 to C5) and six on the hand-off (H1 to H6), and run r05, one ``make signoff RECORD=1`` from a clean clone, gave
-one more (C6).
+(C1 to C5) and six on the hand-off (H1 to H6). Run r05, one ``make signoff RECORD=1`` from a clean clone, gave two
+more (C6, C7), and run r07 one (C8).
 
 ========= ============================================================== ======== ============================================================== ==================================
 finding   case                                                           severity fix                                                            covered by
@@ -97,12 +97,20 @@ C4        The own scripts judged the closed block only, and the reset    serious
           check only the synthesized netlist. On r02's final netlist              on ``eco/7_eco``, the reset check on the synthesized and both  databases
           five ``scan_out`` pins were unknown after reset, as each chain          final netlists. Each chain reaches ``scan_out`` through an
           ends on a data register that reset does not clear.                      AND with ``scan_en``, so the pin is low in function.
-C5        Hold at FF was met by 0.4 ps (r03). In run r05, with hold      serious  Stage ``5_3_hold`` moves the data cells of every hold path     r05 showed the miss. The fix
-          repaired to 10 ps after setup at global route, ``addr_in[5]``           under 3 ps on the extracted wires to RVT, with placement and   awaits the next full run
-          of table 3 still ended at -1.1 ps, having lost over 10 ps in            wiring kept. Global route returns to r03's repair. On r05's
-          routing. Of the 20 worst ends six are macro inputs.                     routed database the stage moved two cells.
-C6        Run r05 put a repair buffer's 85-pin net up to 22 ps over the  serious  The placement repair caps fanout at 32, which splits 251 nets  awaits the next full run
-          320 ps slew limit once extracted, on both databases.                    with 721 buffers on r05's placed database.
+C5        Hold at FF was met by 0.4 ps (r03). In run r05, with hold      serious  Stage ``5_3_vt`` extracts the routed wires and moves the data  r07: hold at FF +3.4 ps at
+          repaired to 10 ps after setup at global route, ``addr_in[5]``           cells of every hold path under 6 ps, in both modes, to RVT     sign-off, 333 cells to RVT;
+          of table 3 still ended at -1.1 ps, having lost over 10 ps in            where they keep 100 ps of setup, with placement and wiring     seven scan inputs with no
+          routing. Of the 20 worst ends six are macro inputs.                     kept. Global route returns to r03's repair (5 ps).             cell stay under 6 ps
+C6        Run r05 put a repair buffer's 85-pin net up to 22 ps over the  serious  The placement repair caps fanout at 32. In r07 that left a     r07 showed the capped net
+          320 ps slew limit once extracted, on both databases.                    32-load BUFx2 at 330.8 ps, so ``5_3_vt`` also moves the        over; the rework on r07's
+                                                                                  driver of every net over 290 ps to SLVT.                       routed database read 293.9 ps;
+                                                                                                                                                 a full run is open
+C7        Setup at SS was +0.7 ps in run r05, under r03's +7.0 ps less   serious  ``5_3_vt`` first moves the cells of functional setup paths     r07: +15.0 ps at SS at
+          2 ps, and run r06 ended global route at +0.2 ps.                        under 15 ps at SS to SLVT where each keeps 20 ps of hold.      sign-off (44 SLVT cells)
+C8        Stage ``5_3_vt`` extracted and wrote its database in one       serious  Extraction runs in a session of its own (``5_3_extract``)      rework on r07's routed
+          session, which drops the router's patches: r07 had 20,240               that writes only the SPEF.                                     database: routing, drc and
+          router markers, 11,242 DRC markers and 23 wires missing from                                                                           lvs pass; a full run is open
+          the stream.
 H1        The views were written from the closed block, not the          serious  ``make views`` reads ``eco/7_eco``. Its parasitics are those   r05 views
           recovered database that ships.                                          of ``6_final``, since the recovery keeps every wire.
 H2        No pin file was handed over.                                   minor    ``stub_router.pins`` lists every signal port with direction,   ``make test-views``

@@ -9,8 +9,9 @@ over from the leakage-recovered database (``eco/7_eco`` of the flow folder), whi
 pins of the closed block.
 
 Every figure names the run that gave it. Run r03 is the closed block and run r04 the leakage recovery on it, both
-signed off. The later run r05 did not sign off (hold at FF and slew limits), so these notes keep the figures of r03
-and r04 until a full run signs off again. The memories (fakeram7_128x64, fakeregfile_128x64) have a typical
+signed off. The later runs r05 (hold at FF and slew limits) and r07 (slew limit, and a routed stage that lost the
+router's patches) did not sign off, so these notes keep the figures of r03 and r04 until a full run signs off
+again. The memories (fakeram7_128x64, fakeregfile_128x64) have a typical
 timing view only, which sign-off uses at every corner with a 10% derate, so every figure that rests on them is
 marked as an estimate.
 

@@ -18,6 +18,8 @@ r03   frozen RTL, make signoff          route          +7.0       0.0       +0.4
 r04   r03 after leakage recovery        ECO            +7.4       0.0       +4.5      0          0         7,682
 r05   make signoff, closed block        route          +0.7       0.0       -1.1      0          0         7,820
 r05   make signoff, after recovery      ECO            +2.3       0.0       +8.6      0          0         7,820
+r07   make signoff, closed block        route          +15.0      0.0       +3.4      0          11,242    7,651
+r07   make signoff, after recovery      ECO            +10.0      0.0       +4.2      0          11,242    7,651
 ===== ================================= ============== ========== ========= ========= ========== ========= ============
 
 Records:
@@ -31,3 +33,6 @@ Records:
 - ``r05_closure.rst``: one ``make signoff`` that builds and judges the closed block, its leakage recovery and the
   hand-off views. Both configurations failed (hold at FF and slew on the closed block, slew after recovery), and
   the flow changes that answer them were committed after the run.
+- ``r07_closure.rst``: the first run of the routed Vt stage (setup +15.0 ps at SS, hold +3.4 ps at FF), which
+  lost the router's patches by extracting in the session that wrote its database, so both configurations failed
+  routing, DRC and LVS, and a 32-load net missed the slew limit. The fix was judged on the run's routed database.

@@ -4,53 +4,57 @@
 It takes module-local stubs from eight receive links, converts them to global coordinates through four transform
 tables, assigns each stub to one or two of three overlapping azimuth sectors, and sends every sector's stubs,
 sorted by bunch crossing, to two processing-board slots on six transmit links. It is built as an ASAP7 hard macro
-at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), one flat level with 51,308 standard cells, four
+at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), one flat level with 51,807 standard cells (run r07), four
 fakeram7_128x64 tables and six fakeregfile_128x64 reorder buffers. The chip carries four instances.
 
-<img src="runs/pictures/r05_units_small.png" width="240" alt="routed stub_router with its cells coloured by unit: link inputs and reorder ports at the west edge around the reorder buffers, output buffers and crossbar in the middle, the pipelines beside the tables on the east edge">
+<img src="runs/pictures/r07_units_small.png" width="240" alt="routed stub_router with its cells coloured by unit: link inputs and reorder ports at the west edge around the reorder buffers, output buffers and crossbar in the middle, the pipelines beside the tables on the east edge">
 
-The routed block of run r05 after leakage recovery, cells coloured by unit (`make picture`): link inputs (blue) and
+The routed block of run r07 after leakage recovery, cells coloured by unit (`make picture`): link inputs (blue) and
 reorder ports (orange) along the west edge, where every link pin lies, around the two staggered columns of reorder
 buffers (B0 to B5), the output buffers and crossbar (purple) in the middle, frame control and configuration
 (vermillion), and pipeline 0 (green) and pipeline 1 (sky blue) beside the tables (T0 to T3) on the east edge.
 Clock-tree and delay cells are grey. The data flow runs east to the tables and folds back west to the transmit
-pins. The full picture with its legend is `runs/pictures/r05_units.png`.
+pins. The full picture with its legend is `runs/pictures/r07_units.png`.
 
 ## Status
 
 The RTL is frozen at commit `6c31193`. Later RTL changes need a reason from a report, a review or a failing test.
 
-**The block is not signed off at present.** The last full run, r05, was one `make signoff RECORD=1 THREADS=8`
-from a clean clone of commit `5225461`. It built the closed block, its leakage recovery and the hand-off views,
-and ran `signoff` on both configurations and every own script on both databases:
+**The block is not signed off at present.** The last full run, r07, was one `make signoff RECORD=1 THREADS=8`
+from a clean clone of commit `f8cd316`. It built the closed block, its leakage recovery and the hand-off views,
+and ran `signoff` on both configurations and every own script on both databases (`runs/r07_closure.rst`):
 
 | configuration | verdict | failed |
 |---|---|---|
-| `signoff/stub_router.toml` (closed block, `6_final`) | SIGNOFF FAIL, 26 passed | `slack`: hold at FF -1.1 ps on `addr_in[5]` of table 3; `electrical`: 30 pins of one 85-pin net up to 342 ps against the 320 ps slew limit |
-| `signoff/stub_router_eco.toml` (leakage recovery, `eco/7_eco`) | SIGNOFF FAIL, 28 passed | `electrical`: 15 pins of the same net up to 331 ps at FF; `slack` and `frozen` passed |
+| `signoff/stub_router.toml` (closed block, `6_final`) | SIGNOFF FAIL, 23 passed | `routing`, `drc`, `lvs`: the routed Vt stage dropped the detailed router's patches (20,240 router markers, 11,242 DRC markers, 23 wires missing from the stream); `electrical`: 16 pins of one 32-load net up to 330.8 ps at SS against the 320 ps slew limit; `slack` met, but its pending row for hold had nothing left under it |
+| `signoff/stub_router_eco.toml` (leakage recovery, `eco/7_eco`) | SIGNOFF FAIL, 25 passed | `routing`, `drc`, `lvs`: the same lost patches; `electrical`: 8 pins of the same net up to 323.0 ps at SS; `slack` and `frozen` passed |
 
-Both misses stand in `signoff/pending`. Three flow changes that answer them were committed after r05 (commits
-`2d4ea19` and `3ed6027`): a routed hold stage that moves the failing path's cells to RVT, r03's hold repair at
-global route, and a fanout cap of 32 in the placement repair. They have not run through detailed routing yet, and
-the next full run judges them (`runs/r05_closure.rst`). Runs r03 and r04, on the same RTL with the earlier flow,
-gave SIGNOFF PASS on both configurations (`runs/r03_signoff.rst`, `runs/r04_leakage.rst`).
+Run r07 was the first to run stage `5_3_vt`, which swaps cells between Vt flavours on the extracted routed
+database: it took setup at SS to +15.0 ps and hold at FF to +3.4 ps at sign-off, where run r05 had +0.7 ps and
+-1.1 ps. The stage extracted the wires in the session that wrote its database, which drops the router's patches.
+Commit `cda1d22` moves the extraction to a session of its own and moves the drivers of nets over 290 ps of slew to
+SLVT, and the leakage recovery now leaves such drivers alone. Rerun from r07's routed database through `5_3_vt`,
+`6_final` and the stream, `signoff --only routing,lvs,drc,electrical,slack` passed routing, DRC and LVS and read
+293.9 ps of worst slew; this rework is not a full run. The misses stand in `signoff/pending`, and the next full run
+judges the fix. Runs r03 and r04, on the same RTL with an earlier flow, gave SIGNOFF PASS on both configurations
+(`runs/r03_signoff.rst`, `runs/r04_leakage.rst`).
 
-`runs/signoff.csv` holds run r05 for both names. The memories have only a typical timing view, so every figure
+`runs/signoff.csv` holds run r07 for both names. The memories have only a typical timing view, so every figure
 that rests on them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +0.7 ps at SS on the closed block, +2.3 ps after recovery (r03: +7.0 ps) | r05 |
-| hold | met in both modes at every corner, 8 ps uncertainty | **-1.1 ps at FF** on the closed block, +8.6 ps after recovery | r05 |
-| latency, pin to reorder buffer | at most 12 cycles | 11 (`latency_cycles`) | r05 bench `latency` |
-| writes into one port | 1.0 per cycle | 1.0 (`port_write_rate`) | r05 bench `burst` |
-| sustained workload | 0.2 stubs per link per cycle, no drops | 0.2 and 0 drops (`workload_link_rate`, `workload_drops`) | r05 bench `workload` |
-| outline | at most 19,500 um2 (goal), 1.5:1, long edge west, 52% starting utilization | 113.94 x 170.91 um die (19,473.5 um2) | r05 |
-| electrical | Liberty's and the SDC's slew and capacitance limits | **30 pins over the slew limit** on the closed block | r05 |
-| SLVT share | at most 32% | 0.6% of 52,659 cells | r05 |
-| RVT share after leakage recovery | at least 35% | 88.5%, standard-cell leakage at TT 67.5 to 21.4 uW | r05 |
-| static IR drop, DRC, LVS | 2% per rail, clean, clean | 1.26% (8.8 mV) at 91.2 mW (an estimate on the memories' stated power), clean, clean (DRC on the windows that signoff chooses) | r05 |
-| placed cells | about 50,000 | 52,659 routed | r05 |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +15.0 ps at SS on the closed block, +10.0 ps after recovery (r03: +7.0 ps) | r07 |
+| hold | met in both modes at every corner, 8 ps uncertainty | +3.4 ps at FF on the closed block, +4.2 ps after recovery | r07 |
+| latency, pin to reorder buffer | at most 12 cycles | 11 (`latency_cycles`) | r07 bench `latency` |
+| writes into one port | 1.0 per cycle | 1.0 (`port_write_rate`) | r07 bench `burst` |
+| sustained workload | 0.2 stubs per link per cycle, no drops | 0.2 and 0 drops (`workload_link_rate`, `workload_drops`) | r07 bench `workload` |
+| outline | at most 19,500 um2 (goal), 1.5:1, long edge west, 52% starting utilization | 113.94 x 170.91 um die (19,473.5 um2) | r07 |
+| electrical | Liberty's and the SDC's slew and capacitance limits | **16 pins over the slew limit** on the closed block (293.9 ps worst on the rework) | r07 |
+| SLVT share | at most 32% | 0.8% of 51,807 cells | r07 |
+| RVT share after leakage recovery | at least 35% | 86.3%, standard-cell leakage at TT 65.4 to 23.0 uW | r07 |
+| static IR drop, DRC, LVS | 2% per rail, clean, clean | 1.27% (8.9 mV) at 91.2 mW (an estimate on the memories' stated power); **DRC and LVS failed** on the lost patches, clean on the rework (DRC on the windows that signoff chooses) | r07 |
+| placed cells | about 50,000 | 51,807 routed | r07 |
 
 Also open: the `rtl` check rests on random simulation for two register bits (`config_word[30]`,
 `config_word[31]`), and the hand-off views are not yet committed under `views/`, because they are to come from a
