@@ -180,6 +180,14 @@ from the stream. The worst slew is 293.9 ps at SS on the same pin (``_62309_/B``
 hold (+3.4 ps at FF) are as in the run. ``electrical`` and ``slack`` failed only on the rows of ``signoff/pending``
 under which nothing failed. The fix is commit ``cda1d22``.
 
+The leakage recovery, with commit ``96d41e8``, was then run on the rework's closed block (997 s on six threads;
+86.3% RVT, standard-cell TT leakage 65.4 to 23.0 uW, one driver over 290 ps left alone), streamed, and judged by
+``signoff run signoff/stub_router_eco.toml --only electrical,slack,lvs,frozen``. ``slack`` (+10.0 ps of setup at SS,
++4.2 ps of hold at FF), ``frozen`` and ``lvs`` passed, and ``electrical`` failed only on its stale pending row. Its
+worst slew is 317.5 ps at SS on ``g_link[5].u_link_input.expected[9]`` (``SE``, the ``scan_en`` tree), 2.5 ps
+under the limit: the recovery moved a ``scan_en`` buffer to RVT, and its electrical check holds Liberty's limit with
+no margin.
+
 What this run settled, and what follows
 =======================================
 
@@ -194,6 +202,8 @@ What is thin or unchecked
 =========================
 
 - Every figure that touches the memories rests on their typical view with a 10% derate.
+- On the rework the recovered block's worst slew is 317.5 ps against 320 ps, on the ``scan_en`` tree, because the
+  recovery's electrical check has no margin.
 - Seven scan inputs keep between 3.4 and 6 ps of hold at FF, under the 6 ps kept for flat chip timing, since no
   cell lies on their paths.
 - The DRC deck ran on the windows that signoff chooses, not the whole die.
