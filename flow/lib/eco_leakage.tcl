@@ -157,7 +157,14 @@ proc swapped_on_path {points endpoint} {
   return $found
 }
 
-# swapped drivers of pins over Liberty's slew or capacitance limit, once there are more such pins than at the start
+# the recovery holds every pin to the slew threshold of stage 5_3_vt, 30 ps under Liberty's 320 ps at SS,
+# as a margin for the sign-off extraction; set_max_transition tightens the limit that OpenSTA takes from
+# Liberty, and each reading of a mode's constraints sets it again
+proc hold_slew_margin {} {
+  set_max_transition $::slew_swap_threshold [current_design]
+}
+
+# swapped drivers of pins over the slew limit or Liberty's capacitance limit, once there are more such pins than at the start
 proc electrical_failures {} {
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] <= $::start_electrical} {
     return {}
@@ -244,8 +251,7 @@ proc slow_drivers {threshold} {
   return $drivers
 }
 
-# the electrical check in settle holds Liberty's limit with no margin, so the drivers that stage 5_3_vt moved
-# to SLVT for slew, and any other driver over its threshold, stay as they are
+# the drivers that stage 5_3_vt moved to SLVT for slew, and any other driver over its threshold, stay as they are
 proc recovery_candidates {flavour} {
   set found {}
   set slow [slow_drivers $::slew_swap_threshold]
@@ -293,10 +299,12 @@ proc use_mode {name} {
   } else {
     read_shift_constraints $::shift_sdc
   }
+  hold_slew_margin
   set ::mode $name
 }
 
 set mode func
+hold_slew_margin
 set start_slack [dict create]
 set original [dict create]
 set kept [dict create]
