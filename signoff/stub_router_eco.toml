@@ -43,3 +43,33 @@ start = "$flow/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "leakage recovery by Vt swaps on the closed database"
+
+# the text views that integration takes, committed by make views-commit from a signed-off build; sign-off holds
+# them to the views that the run's own build writes
+[[rebuilt]]
+committed = "views/stub_router.lef"
+built = "$flow/views/stub_router.lef"
+
+[[rebuilt]]
+committed = "views/stub_router.pins"
+built = "$flow/views/stub_router.pins"
+
+[[rebuilt]]
+committed = "views/stub_router_SS.lib"
+built = "$flow/views/stub_router_SS.lib"
+
+[[rebuilt]]
+committed = "views/stub_router_TT.lib"
+built = "$flow/views/stub_router_TT.lib"
+
+[[rebuilt]]
+committed = "views/stub_router_FF.lib"
+built = "$flow/views/stub_router_FF.lib"
+
+[[rebuilt]]
+committed = "views/stub_router_func.sdc"
+built = "$flow/views/stub_router_func.sdc"
+
+[[rebuilt]]
+committed = "views/stub_router_shift.sdc"
+built = "$flow/views/stub_router_shift.sdc"
