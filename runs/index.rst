@@ -20,6 +20,9 @@ r05   make signoff, closed block        route          +0.7       0.0       -1.1
 r05   make signoff, after recovery      ECO            +2.3       0.0       +8.6      0          0         7,820
 r07   make signoff, closed block        route          +15.0      0.0       +3.4      0          11,242    7,651
 r07   make signoff, after recovery      ECO            +10.0      0.0       +4.2      0          11,242    7,651
+r08   make signoff, closed block        route          +15.0      0.0       +3.4      0          0         7,651
+r08   make signoff, after recovery      ECO            +10.0      0.0       +4.2      0          0         7,651
+r08b  recovery of b85095f on r08        ECO            +10.0      0.0       +4.2      0          0         7,651
 ===== ================================= ============== ========== ========= ========= ========== ========= ============
 
 Records:
@@ -36,3 +39,7 @@ Records:
 - ``r07_closure.rst``: the first run of the routed Vt stage (setup +15.0 ps at SS, hold +3.4 ps at FF), which
   lost the router's patches by extracting in the session that wrote its database, so both configurations failed
   routing, DRC and LVS, and a 32-load net missed the slew limit. The fix was judged on the run's routed database.
+- ``r08_closure.rst``: one ``make signoff RECORD=1`` from a clean clone that gave SIGNOFF PASS on the closed block
+  and on its leakage recovery, with every own script passing on both; and r08b, the recovery of commit
+  ``b85095f`` (slew held to 290 ps) on r08's closed block, judged by a full sign-off run with the committed views
+  under ``[[rebuilt]]``.

@@ -12,7 +12,7 @@ stub_router,excepted_endpoints,0
 stub_router,exceptions,2
 stub_router,hold_slack_ns,0.003425
 stub_router,period_ns,1
-stub_router,power_mw,91.156
+stub_router,power_mw,91.1561
 stub_router,setup_slack_ns,0.014994
 stub_router,synth_cells,43095
 stub_router,timed_endpoints,40218
@@ -28,9 +28,9 @@ stub_router_eco,core_area_um2,18862.9
 stub_router_eco,die_area_um2,19473.5
 stub_router_eco,excepted_endpoints,0
 stub_router_eco,exceptions,2
-stub_router_eco,hold_slack_ns,0.004205
+stub_router_eco,hold_slack_ns,0.004189
 stub_router_eco,period_ns,1
-stub_router_eco,power_mw,90.6378
+stub_router_eco,power_mw,90.6375
 stub_router_eco,setup_slack_ns,0.010013
 stub_router_eco,synth_cells,43095
 stub_router_eco,timed_endpoints,40218

@@ -4,62 +4,62 @@
 It takes module-local stubs from eight receive links, converts them to global coordinates through four transform
 tables, assigns each stub to one or two of three overlapping azimuth sectors, and sends every sector's stubs,
 sorted by bunch crossing, to two processing-board slots on six transmit links. It is built as an ASAP7 hard macro
-at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), one flat level with 51,807 standard cells (run r07), four
+at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), one flat level with 51,807 standard cells (run r08), four
 fakeram7_128x64 tables and six fakeregfile_128x64 reorder buffers. The chip carries four instances.
 
-<img src="runs/pictures/r07_units_small.png" width="240" alt="routed stub_router with its cells coloured by unit: link inputs and reorder ports at the west edge around the reorder buffers, output buffers and crossbar in the middle, the pipelines beside the tables on the east edge">
+<img src="runs/pictures/r08_units_small.png" width="240" alt="routed stub_router with its cells coloured by unit: link inputs and reorder ports at the west edge around the reorder buffers, output buffers and crossbar in the middle, the pipelines beside the tables on the east edge">
 
-The routed block of run r07 after leakage recovery, cells coloured by unit (`make picture`): link inputs (blue) and
+The routed block of run r08 after leakage recovery, cells coloured by unit (`make picture`): link inputs (blue) and
 reorder ports (orange) along the west edge, where every link pin lies, around the two staggered columns of reorder
 buffers (B0 to B5), the output buffers and crossbar (purple) in the middle, frame control and configuration
 (vermillion), and pipeline 0 (green) and pipeline 1 (sky blue) beside the tables (T0 to T3) on the east edge.
 Clock-tree and delay cells are grey. The data flow runs east to the tables and folds back west to the transmit
-pins. The full picture with its legend is `runs/pictures/r07_units.png`.
+pins. The full picture with its legend is `runs/pictures/r08_units.png`.
 
 ## Status
 
 The RTL is frozen at commit `6c31193`. Later RTL changes need a reason from a report, a review or a failing test.
 
-**The block is not signed off at present.** The last full run, r07, was one `make signoff RECORD=1 THREADS=8`
-from a clean clone of commit `f8cd316`. It built the closed block, its leakage recovery and the hand-off views,
-and ran `signoff` on both configurations and every own script on both databases (`runs/r07_closure.rst`):
+**Run r08 signed the block off.** It was one `make signoff RECORD=1 THREADS=8` from a clean clone of commit
+`14c550c`, with an empty build folder. It built the closed block, its leakage recovery and the hand-off views, ran
+`signoff` on both configurations and every own script on both databases, and took 13,518 s
+(`runs/r08_closure.rst`):
 
-| configuration | verdict | failed |
-|---|---|---|
-| `signoff/stub_router.toml` (closed block, `6_final`) | SIGNOFF FAIL, 23 passed | `routing`, `drc`, `lvs`: the routed Vt stage dropped the detailed router's patches (20,240 router markers, 11,242 DRC markers, 23 wires missing from the stream); `electrical`: 16 pins of one 32-load net up to 330.8 ps at SS against the 320 ps slew limit; `slack` met, but its pending row for hold had nothing left under it |
-| `signoff/stub_router_eco.toml` (leakage recovery, `eco/7_eco`) | SIGNOFF FAIL, 25 passed | `routing`, `drc`, `lvs`: the same lost patches; `electrical`: 8 pins of the same net up to 323.0 ps at SS; `slack` and `frozen` passed |
+| configuration | verdict |
+|---|---|
+| `signoff/stub_router.toml` (closed block, `6_final`) | SIGNOFF PASS, 28 passed, 6 not applicable |
+| `signoff/stub_router_eco.toml` (leakage recovery, `eco/7_eco`) | SIGNOFF PASS, 29 passed, 5 not applicable |
 
-Run r07 was the first to run stage `5_3_vt`, which swaps cells between Vt flavours on the extracted routed
-database: it took setup at SS to +15.0 ps and hold at FF to +3.4 ps at sign-off, where run r05 had +0.7 ps and
--1.1 ps. The stage extracted the wires in the session that wrote its database, which drops the router's patches.
-Commit `cda1d22` moves the extraction to a session of its own and moves the drivers of nets over 290 ps of slew to
-SLVT, and the leakage recovery now leaves such drivers alone. Rerun from r07's routed database through `5_3_vt`,
-`6_final` and the stream, `signoff --only routing,lvs,drc,electrical,slack` passed routing, DRC and LVS and read
-293.9 ps of worst slew, and the recovered block of that rework passed LVS, slack and the slew limit, with 317.5 ps
-on the `scan_en` tree as its worst slew, 2.5 ps under the limit. This rework is not a full run. The misses stand in `signoff/pending`, and the next full run
-judges the fix. Runs r03 and r04, on the same RTL with an earlier flow, gave SIGNOFF PASS on both configurations
-(`runs/r03_signoff.rst`, `runs/r04_leakage.rst`).
+Every own script passed on both databases. `runs/signoff.csv` holds run r08 for both names, and no
+row stands in `signoff/pending` (commit `14c550c` removed the file).
 
-`runs/signoff.csv` holds run r07 for both names. The memories have only a typical timing view, so every figure
-that rests on them is an estimate.
+After r08, commit `b85095f` holds the leakage recovery to 290 ps of slew, since r08's recovered block kept
+317.5 ps on the `scan_en` tree against the 320 ps limit. That recovery was run on r08's closed block (r08b in the
+records, not a clean-clone run) and judged by a full `signoff run signoff/stub_router_eco.toml`, with the
+committed views under `[[rebuilt]]`: SIGNOFF PASS, 31 passed (among them `rebuilt`, `frozen` and `record`), 3 not applicable, with setup +10.0 ps at SS, hold +4.2 ps at FF, a worst slew of 290.0 ps at SS, 86.0% RVT and a standard-cell TT leakage of 23.2 uW. The views in `views/` were written by r08's build, and
+r08b's build wrote the same seven files byte for byte. The release run, one `make signoff RELEASE=1` from a
+clean clone of the release commit, has not been made yet, so release 1.0 is not signed off.
+
+The memories have only a typical timing view, so every figure that rests on them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +15.0 ps at SS on the closed block, +10.0 ps after recovery (r03: +7.0 ps) | r07 |
-| hold | met in both modes at every corner, 8 ps uncertainty | +3.4 ps at FF on the closed block, +4.2 ps after recovery | r07 |
-| latency, pin to reorder buffer | at most 12 cycles | 11 (`latency_cycles`) | r07 bench `latency` |
-| writes into one port | 1.0 per cycle | 1.0 (`port_write_rate`) | r07 bench `burst` |
-| sustained workload | 0.2 stubs per link per cycle, no drops | 0.2 and 0 drops (`workload_link_rate`, `workload_drops`) | r07 bench `workload` |
-| outline | at most 19,500 um2 (goal), 1.5:1, long edge west, 52% starting utilization | 113.94 x 170.91 um die (19,473.5 um2) | r07 |
-| electrical | Liberty's and the SDC's slew and capacitance limits | **16 pins over the slew limit** on the closed block (293.9 ps worst on the rework) | r07 |
-| SLVT share | at most 32% | 0.8% of 51,807 cells | r07 |
-| RVT share after leakage recovery | at least 35% | 86.3%, standard-cell leakage at TT 65.4 to 23.0 uW | r07 |
-| static IR drop, DRC, LVS | 2% per rail, clean, clean | 1.27% (8.9 mV) at 91.2 mW (an estimate on the memories' stated power); **DRC and LVS failed** on the lost patches, clean on the rework (DRC on the windows that signoff chooses) | r07 |
-| placed cells | about 50,000 | 51,807 routed | r07 |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +15.0 ps at SS on the closed block, +10.0 ps after recovery | r08 |
+| hold | met in both modes at every corner, 8 ps uncertainty | +3.4 ps at FF on the closed block, +4.2 ps after recovery | r08 |
+| latency, pin to reorder buffer | at most 12 cycles | 11 (`latency_cycles`) | r08 bench `latency` |
+| writes into one port | 1.0 per cycle | 1.0 (`port_write_rate`) | r08 bench `burst` |
+| sustained workload | 0.2 stubs per link per cycle, no drops | 0.2 and 0 drops (`workload_link_rate`, `workload_drops`) | r08 bench `workload` |
+| outline | at most 19,500 um2 (goal), 1.5:1, long edge west, 52% starting utilization | 113.94 x 170.91 um die (19,473.5 um2) | r08 |
+| electrical | Liberty's and the SDC's slew and capacitance limits | met; worst slew at SS 293.9 ps on the closed block, 317.5 ps after recovery (290.0 ps with commit `b85095f`, r08b) | r08 |
+| SLVT share | at most 32% | 0.8% of 51,807 cells | r08 |
+| RVT share after leakage recovery | at least 35% | 86.3%, standard-cell leakage at TT 65.4 to 23.0 uW (r08b: 86.0%, 23.2 uW) | r08 |
+| static IR drop, DRC, LVS | 2% per rail, clean, clean | 1.27% (8.9 mV, `VSS`) at 91.2 mW (an estimate on the memories' stated power); DRC clean on the windows that signoff chooses; LVS clean | r08 |
+| placed cells | about 50,000 | 51,807 routed | r08 |
 
-Also open: the `rtl` check rests on random simulation for two register bits (`config_word[30]`,
-`config_word[31]`), and the hand-off views are not yet committed under `views/`, because they are to come from a
-signed-off database.
+Also open or thin: the `rtl` check rests on random simulation for two register bits (`config_word[30]`,
+`config_word[31]`); seven scan inputs keep 3.4 to 6 ps of hold at FF, under the 6 ps that the block keeps for flat
+chip timing, as no cell lies on their paths to swap; the DRC deck ran on 44 of the die's 216 windows, as signoff
+chooses them.
 
 ## Building and testing
 
@@ -126,12 +126,18 @@ and 10 fF, `tx0_data[0]` reads 396 ps in the model and 417 ps in flat timing wit
 typical view of the memories, so their figures are estimates. In functional mode `scan_en` is held low, so it has
 no arc, and no model of shift mode is written.
 
-On a copy of the final database of run r02 (51,133 cells, die 114.48 x 171.72 um) and a leakage recovery of it to
-88.0% RVT, which is not a recorded run, `make -j4 views THREADS=1` wrote the ten files in 2.5 to 3 minutes. Builds
-from an empty views folder at one and at two threads a session gave the same files byte for byte. The views in
-`views/` come from that copy. Every model gives 19,658.5 um2 as its area, and the pin file holds 702 ports, 682 of
-them link pins. A fresh extraction of the recovered database gave the same SPEF as the copy except for its date and
-the cell names in its `*D` entries, which the copy gives in their flavours before the recovery.
+The views in `views/` were written by `make views` inside run r08's `make signoff` (442 s on eight threads) from
+its recovered block, and copied by `make views-commit`. Each model gives 19,473.5 um2, the die area, as its area and
+has 702 signal pins besides `VDD` and `VSS`; the pin file holds 702 ports, 682 of them link pins, and the LEF 704
+pins. The recovery of commit `b85095f`, run on r08's closed block (r08b), gave the same seven files byte for byte,
+and its `signoff run` passed `rebuilt` on them.
+
+The paragraphs below were measured on earlier copies and are kept with the run they name. On a copy of the final
+database of run r02 (51,133 cells, die 114.48 x 171.72 um) and a leakage recovery of it to 88.0% RVT, which is not a
+recorded run, `make -j4 views THREADS=1` wrote the ten files in 2.5 to 3 minutes. Builds from an empty views folder
+at one and at two threads a session gave the same files byte for byte. A fresh extraction of the recovered database
+gave the same SPEF as the copy except for its date and the cell names in its `*D` entries, which the copy gives in
+their flavours before the recovery.
 
 Before the views moved to the recovered database, those of run r02 were written from the same copy of its final
 database in about six minutes with four threads. The LEF is 114.48 x 171.72 um and holds 704 pins (702 signal
@@ -153,13 +159,15 @@ at `tx1_ready`, and sign-off chooses the reference register at each corner alone
 ### Leakage recovery
 
 `make eco` moves cells of the closed block to RVT in rounds of falling slack and undoes every swap that takes a path
-below 10 ps of setup or 1 ps of hold at any corner and mode (`flow/lib/eco_leakage.tcl`, settings in
-`flow/stub_router/eco.tcl`). The flavours share footprints, so the routing stays as it is.
+below 10 ps of setup or 1 ps of hold at any corner and mode, or whose driver puts a pin over 290 ps of slew, the
+threshold of the routed Vt stage and 30 ps under Liberty's 320 ps (`flow/lib/eco_leakage.tcl`, settings in
+`flow/stub_router/eco.tcl` and the setup paragraph of the routed Vt swaps). Drivers of nets already over 290 ps are
+left out. The flavours share footprints, so the routing stays as it is.
 `signoff/stub_router_eco.toml` judges the result with the block's limits and a `[frozen]` table that keeps ports,
 logic, clock tree, placement, pins and every layer of the closed database. `make signoff` runs the recovery and
-judges both databases. On run r03 (run r04) RVT rose from 0% to 88.1%, TT leakage of the
-standard cells fell from 67.2 to 21.5 uW and that of the block from 1,356.3 to 1,310.5 uW, as the memories take
-1,289.0 uW.
+judges both databases. In run r08 RVT rose from 0.6% to 86.3%, TT leakage of the standard cells fell from 65.4 to
+23.0 uW and that of the block from 1,354.6 to 1,312.0 uW, as the memories take 1,289.0 uW. With the 290 ps slew
+bound of commit `b85095f`, on r08's closed block (r08b), RVT reached 86.0% and the standard cells 23.2 uW.
 
 ## Own sign-off scripts
 
@@ -186,18 +194,20 @@ the same cell and give each flip-flop a 20 ps clock-to-output delay (`tests/cell
 a register behind a deeper branch of the clock tree takes its neighbour's new value. The macros use the project's
 models in `tb/models/`.
 
-### Results of run r03
+### Results of run r08
 
-`make signoff` ran every script on the build of run r03 (`6_final.odb`, and `1_synth.v` for the reset). Every chain
-shifts (eight chains of 1,178 flip-flops, none inverting, 9,424 in all). No control output is unknown from edge
-R + 2 to R + 501 with `rst_n` low at three edges. SLVT is 0.7% of 51,308 cells, LVT 99.3% and RVT 0%. The core is
-111.78 x 168.75 um (1.510:1), with 51.9% utilization at the floorplan and 57.3% at the end. With extracted parasitics:
+`make signoff` ran every script on both databases of run r08 (`6_final` and `eco/7_eco`, and `1_synth.v`, `6_final.v`
+and `eco/7_eco.v` for the reset), and every script passed. Every chain shifts (eight chains of 1,178 flip-flops, none
+inverting, 9,424 in all). No control output is unknown from edge R + 2 to R + 501 with `rst_n` low at three edges.
+SLVT is 0.8% of 51,807 cells on both; RVT is 0.6% on the closed block and 86.3% after recovery. The core is
+111.78 x 168.75 um (1.510:1), with 51.9% utilization at the floorplan and 57.2% at the end. With extracted parasitics,
+on the recovered block (the closed block reads within 0.1 ps):
 
 | corner | insertion, all 9,424 flip-flops | skew | 683 port registers | furthest from the mean |
 |---|---|---|---|---|
-| SS | 219.9 to 251.0 ps | 31.1 ps | 231.9 to 237.3 ps | 6.2 ps |
-| TT | 157.0 to 179.9 ps | 22.9 ps | 167.6 to 171.5 ps | 5.3 ps |
-| FF | 121.8 to 140.0 ps | 18.2 ps | 131.9 to 134.9 ps | 4.8 ps |
+| SS | 220.1 to 242.0 ps | 21.9 ps | 229.5 to 236.2 ps | 5.2 ps |
+| TT | 157.4 to 173.5 ps | 16.0 ps | 165.9 to 170.7 ps | 4.5 ps |
+| FF | 122.0 to 135.5 ps | 13.5 ps | 130.5 to 134.3 ps | 4.3 ps |
 
 The four-state reset check failed on run r02 (`tx0_last` to `tx5_last` X at edge R + 2), which asked for the reset
 of `txN_last` in commit `6c31193`.
