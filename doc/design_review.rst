@@ -81,7 +81,7 @@ Closure and hand-off findings
 
 Reading the closed block of run r03 and its leakage recovery (run r04) gave eleven more findings, five on sign-off
 (C1 to C5) and six on the hand-off (H1 to H6). Run r05, one ``make signoff RECORD=1`` from a clean clone, gave two
-more (C6, C7), and run r07 one (C8).
+more (C6, C7), run r07 one (C8), and the rework of r07's routed database one (C9).
 
 ========= ============================================================== ======== ============================================================== ==================================
 finding   case                                                           severity fix                                                            covered by
@@ -97,20 +97,24 @@ C4        The own scripts judged the closed block only, and the reset    serious
           check only the synthesized netlist. On r02's final netlist              on ``eco/7_eco``, the reset check on the synthesized and both  databases
           five ``scan_out`` pins were unknown after reset, as each chain          final netlists. Each chain reaches ``scan_out`` through an
           ends on a data register that reset does not clear.                      AND with ``scan_en``, so the pin is low in function.
-C5        Hold at FF was met by 0.4 ps (r03). In run r05, with hold      serious  Stage ``5_3_vt`` extracts the routed wires and moves the data  r07: hold at FF +3.4 ps at
-          repaired to 10 ps after setup at global route, ``addr_in[5]``           cells of every hold path under 6 ps, in both modes, to RVT     sign-off, 333 cells to RVT;
+C5        Hold at FF was met by 0.4 ps (r03). In run r05, with hold      serious  Stage ``5_3_vt`` extracts the routed wires and moves the data  r07, r08: hold at FF +3.4 ps
+          repaired to 10 ps after setup at global route, ``addr_in[5]``           cells of every hold path under 6 ps, in both modes, to RVT     at sign-off, 333 cells to RVT;
           of table 3 still ended at -1.1 ps, having lost over 10 ps in            where they keep 100 ps of setup, with placement and wiring     seven scan inputs with no
           routing. Of the 20 worst ends six are macro inputs.                     kept. Global route returns to r03's repair (5 ps).             cell stay under 6 ps
 C6        Run r05 put a repair buffer's 85-pin net up to 22 ps over the  serious  The placement repair caps fanout at 32. In r07 that left a     r07 showed the capped net
-          320 ps slew limit once extracted, on both databases.                    32-load BUFx2 at 330.8 ps, so ``5_3_vt`` also moves the        over; the rework on r07's
-                                                                                  driver of every net over 290 ps to SLVT.                       routed database read 293.9 ps;
-                                                                                                                                                 a full run is open
+          320 ps slew limit once extracted, on both databases.                    32-load BUFx2 at 330.8 ps, so ``5_3_vt`` also moves the        over; r08: worst slew 293.9 ps
+                                                                                  driver of every net over 290 ps to SLVT.                       at SS, ``electrical`` passes on
+                                                                                                                                                 both configurations
 C7        Setup at SS was +0.7 ps in run r05, under r03's +7.0 ps less   serious  ``5_3_vt`` first moves the cells of functional setup paths     r07: +15.0 ps at SS at
           2 ps, and run r06 ended global route at +0.2 ps.                        under 15 ps at SS to SLVT where each keeps 20 ps of hold.      sign-off (44 SLVT cells)
-C8        Stage ``5_3_vt`` extracted and wrote its database in one       serious  Extraction runs in a session of its own (``5_3_extract``)      rework on r07's routed
-          session, which drops the router's patches: r07 had 20,240               that writes only the SPEF.                                     database: routing, drc and
-          router markers, 11,242 DRC markers and 23 wires missing from                                                                           lvs pass; a full run is open
+C8        Stage ``5_3_vt`` extracted and wrote its database in one       serious  Extraction runs in a session of its own (``5_3_extract``)      r08: ``routing``, ``drc`` and
+          session, which drops the router's patches: r07 had 20,240               that writes only the SPEF.                                     ``lvs`` pass on both
+          router markers, 11,242 DRC markers and 23 wires missing from                                                                           configurations
           the stream.
+C9        The leakage recovery held Liberty's 320 ps slew limit with no  minor    The recovery holds every pin to the 290 ps threshold of        r08b: worst slew 290.0 ps
+          margin, and on r07's reworked closed block left 317.5 ps on             ``5_3_vt`` (``set_max_transition``, set again at each reading  at SS after the recovery of
+          the ``scan_en`` tree.                                                   of a mode's constraints), commit ``b85095f``.                  ``b85095f``; a full run of
+                                                                                                                                                 it is the release run
 H1        The views were written from the closed block, not the          serious  ``make views`` reads ``eco/7_eco``. Its parasitics are those   r05 views
           recovered database that ships.                                          of ``6_final``, since the recovery keeps every wire.
 H2        No pin file was handed over.                                   minor    ``stub_router.pins`` lists every signal port with direction,   ``make test-views``
@@ -121,9 +125,8 @@ H3        The timing models gave 10,697 um2 as area and ``VDD`` and      minor  
           ``VSS`` as input pins.                                                  supplies pg_pin groups with a voltage map.                     and Yosys
 H4        Shift mode had no hand-off constraints.                        minor    ``stub_router_shift.sdc`` is written beside the functional     r05 views
                                                                                   one, each with its reference register by name.
-H5        The hand-off could not be compared with a later build.         minor    ``make views-commit`` copies the text views to ``views/``,     open: the views wait for a
-                                                                                  which ``[[rebuilt]]`` of the recovery's configuration is to    signed-off database
-                                                                                  name.
+H5        The hand-off could not be compared with a later build.         minor    ``make views-commit`` copies the text views to ``views/``,     r08b: ``rebuilt`` passes on
+                                                                                  which ``[[rebuilt]]`` of the recovery's configuration names.   the seven committed views
 H6        The layout picture showed no design at the README's width.     minor    ``make picture`` colours the cells by unit over the macros and r05 picture
                                                                                   pins.
 ========= ============================================================== ======== ============================================================== ==================================

@@ -8,20 +8,22 @@ the quadrant's link block, because every receive and transmit link has its pins 
 over from the leakage-recovered database (``eco/7_eco`` of the flow folder), which has the placement, wiring and
 pins of the closed block.
 
-Every figure names the run that gave it. Run r03 is the closed block and run r04 the leakage recovery on it, both
-signed off. The later runs r05 (hold at FF and slew limits) and r07 (slew limit, and a routed stage that lost the
-router's patches) did not sign off, so these notes keep the figures of r03 and r04 until a full run signs off
-again. The memories (fakeram7_128x64, fakeregfile_128x64) have a typical
-timing view only, which sign-off uses at every corner with a 10% derate, so every figure that rests on them is
-marked as an estimate.
+Every figure names the run that gave it. Run r08, one ``make signoff`` from a clean clone of commit ``14c550c``,
+built and signed off the closed block and its leakage recovery. Commit ``b85095f`` then held the recovery to 290 ps
+of slew; its recovery of r08's closed block is called r08b here. It was judged by a full ``signoff run`` of the
+recovered configuration but was not built from a clean clone, and the release run that will do so has not been made
+yet. The memories (fakeram7_128x64, fakeregfile_128x64) have a typical timing view only, which sign-off uses at
+every corner with a 10% derate, so every figure that rests on them is marked as an estimate.
 
 ===== ========== ========================= =================== =============== ============= ==============
 run   database   sign-off                  setup slack, SS     hold slack, FF  hold slack,   standard cells
                                                                                SS
 ===== ========== ========================= =================== =============== ============= ==============
-r03   6_final    SIGNOFF PASS, 28 checks   +7.0 ps, estimate   +0.4 ps,        +7.8 ps,      51,308
+r08   6_final    SIGNOFF PASS, 28 checks   +15.0 ps, estimate  +3.4 ps,        +6.0 ps,      51,807
                                                                estimate        estimate
-r04   eco/7_eco  SIGNOFF PASS, 29 checks   +7.4 ps, estimate   +4.5 ps,        +14.0 ps,     51,308
+r08   eco/7_eco  SIGNOFF PASS, 29 checks   +10.0 ps, estimate  +4.2 ps,        +10.6 ps,     51,807
+                                                               estimate        estimate
+r08b  eco/7_eco  SIGNOFF PASS, 31 checks   +10.0 ps, estimate  +4.2 ps,        +10.6 ps,     51,807
                                                                estimate        estimate
 ===== ========== ========================= =================== =============== ============= ==============
 
@@ -55,7 +57,7 @@ layout          ``stub_router.gds``                 stream of ``eco/7_eco``     
 =============== =================================== ==================================================== =========
 
 The leakage recovery swaps cells between Vt flavours of one footprint and keeps every wire and via, which the
-``frozen`` check of run r04 confirmed, so the closed block's SPEF describes the recovered block. The supplies are
+``frozen`` check of runs r08 and r08b confirmed, so the closed block's SPEF describes the recovered block. The supplies are
 straps of the block's grid and stand in the LEF only, not in the pin file.
 
 The timing models are written without the constraints' port drivers and loads, so the chip's own drivers and loads
@@ -72,7 +74,7 @@ Outline and pins
 ===== ======================= ======================= ========================================
 run   die                     core                    pins
 ===== ======================= ======================= ========================================
-r03   113.94 x 170.91 um      111.78 x 168.75 um      704 (702 signal ports, ``VDD``, ``VSS``)
+r08   113.94 x 170.91 um      111.78 x 168.75 um      704 (702 signal ports, ``VDD``, ``VSS``)
 ===== ======================= ======================= ========================================
 
 ========================================= ====== ======== =====================================================
@@ -90,7 +92,7 @@ pins                                      edge   layer    placement
 ========================================= ====== ======== =====================================================
 
 The link pins fill the west edge from 1.5 um below the north corner to 1.5 um above the south corner, which on the
-r03 die puts them about 0.247 um apart, and each layer carries one pin about every 0.49 um. Each pin lies on its
+die puts them about 0.247 um apart, and each layer carries one pin about every 0.49 um. Each pin lies on its
 layer's track of the kit (M4 at 0.012 + 0.048k um, M6 at 0.016 + 0.064k um, M5 at 0.012 + 0.048k um). A link pin
 reaches 0.24 um into the block. The pin file gives the exact centres.
 
@@ -143,28 +145,22 @@ and output delay, and the SDC views name that register. A register of the link b
 given when its clock arrives at the block's ``clk`` pin arrival plus the mean insertion below, and any difference
 comes out of that link's budget.
 
-======= ======= ======================== ========== ======================== ============= ==================
-corner  run     insertion, 9,424         mean       port registers (683)     mean of the   furthest port
-                flip-flops                                                   port          register from
-                                                                             registers     the mean
-======= ======= ======================== ========== ======================== ============= ==================
-SS      r03     219.9 to 251.0 ps        not        231.9 to 237.3 ps        not recorded  6.2 ps
-                                         recorded
-SS      r02     221.8 to 259.1 ps        231.8 ps   229.6 to 236.9 ps        234.5 ps      5.2 ps
-TT      r03     157.0 to 179.9 ps        not        167.6 to 171.5 ps        not recorded  5.3 ps
-                                         recorded
-TT      r02     158.8 to 185.9 ps        166.7 ps   165.9 to 171.2 ps        169.5 ps      4.5 ps
-FF      r03     121.8 to 140.0 ps        not        131.9 to 134.9 ps        not recorded  4.8 ps
-                                         recorded
-FF      r02     123.7 to 144.7 ps        130.5 ps   130.6 to 134.7 ps        133.3 ps      4.2 ps
-======= ======= ======================== ========== ======================== ============= ==================
+======= ======= ======================== ========== ======================== ==================
+corner  run     insertion, 9,424         mean       port registers (683)     furthest port
+                flip-flops                                                   register from
+                                                                             the mean
+======= ======= ======================== ========== ======================== ==================
+SS      r08     220.1 to 242.0 ps        231.0 ps   229.5 to 236.2 ps        5.2 ps
+TT      r08     157.4 to 173.5 ps        166.2 ps   165.9 to 170.7 ps        4.5 ps
+FF      r08     122.0 to 135.5 ps        130.0 ps   130.5 to 134.3 ps        4.3 ps
+======= ======= ======================== ========== ======================== ==================
 
 Insertion is measured from the ``clk`` pin to each flip-flop's clock pin, midway between early and late arrival,
-with propagated clocks and extracted parasitics, by ``scripts/clock_skew.tcl`` (one OpenROAD session a corner). The
-port registers are the flip-flops behind every link input and ahead of every link output and ``err``. Run r03
-recorded the ranges only (Khondalite-SCR stub router, Results of run r03), and the means were measured on the final
-database of run r02, which has the same flip-flop and port register counts. The memories' view enters these figures
-only as the load of their clock pins, each of which has a buffer of its own.
+with propagated clocks and extracted parasitics, by ``scripts/clock_skew.tcl`` (one OpenROAD session a corner), on
+the recovered block of run r08. The closed block reads within 0.1 ps of these, and r08b's recovered block gave the
+same figures, since no recovery swaps a cell that drives a clock. The port registers are the flip-flops behind every
+link input and ahead of every link output and ``err``. The memories' view enters these figures only as the load of
+their clock pins, each of which has a buffer of its own.
 
 The constraints set no limit on clock-path slew. Sign-off judges the slew at register clock pins against 60 ps at
 the typical corner.
@@ -192,8 +188,8 @@ after reset         ``txN_valid`` stays low until the first word after reset (a 
 ``txN_data`` is a data register and is not reset, so it is undefined while ``txN_valid`` is low. The tables and
 reorder buffers are not reset either, and the tables must be written through rx0 after power-up.
 
-The four-state simulation of the synthesized netlist (run r03) found no control output unknown from edge R + 2 to
-R + 501, with every flip-flop and memory starting unknown and ``rst_n`` low at three edges.
+The four-state simulation of the synthesized netlist and of both final netlists (run r08) found no control output
+unknown from edge R + 2 to R + 501, with every flip-flop and memory starting unknown and ``rst_n`` low at three edges.
 
 
 Scan
@@ -208,13 +204,14 @@ mode every clock gate is open, the memories' write enables are held off, and eve
 ===== ======== ====================== ================================= ==================================
 run   chains   flip-flops per chain   shift                             polarity
 ===== ======== ====================== ================================= ==================================
-r03   8        1,178 (9,424 in all)   200 MHz, every chain returns its  ``scan_out[c]`` is ``scan_in[c]``
+r08   8        1,178 (9,424 in all)   200 MHz, every chain returns its  ``scan_out[c]`` is ``scan_in[c]``
                                       pattern after exactly its length  after 1,178 cycles, not inverted
 ===== ======== ====================== ================================= ==================================
 
-The shift was simulated on the routed netlist with Icarus and the kit's cell models (``scripts/scan_shift.sh``). From run r05 on, each chain reaches its ``scan_out`` pin through an AND gate with ``scan_en``, so ``scan_out`` is
-low in function. The four-state reset check of r05 found every control output and ``scan_out`` known from edge
-R + 2 in the synthesized netlist and in both final netlists.
+The shift was simulated on both routed databases of run r08 with Icarus and the kit's cell models
+(``scripts/scan_shift.sh``). From run r05 on, each chain reaches its ``scan_out`` pin through an AND gate with
+``scan_en``, so ``scan_out`` is low in function. The four-state reset check of r08 found every control output and
+``scan_out`` known from edge R + 2 in the synthesized netlist and in both final netlists.
 
 
 Power
@@ -242,28 +239,29 @@ over the memories), and rails on M1 and M2.
 
 Sign-off fed each net over its M7 pins, which span the straps' whole length, so the block's static drop below is
 its own share. The chip grid's drop to those pins adds to it, and so does the drop along an M7 strap between two M8
-crossings. If the chip holds 2% per rail from its supply to the cells, its grid may drop at most 0.75% (about
-5.2 mV at 0.7 V) at the block's pins.
+crossings. If the chip holds 2% per rail from its supply to the cells, its grid may drop at most 0.73% (about
+5.1 mV at 0.7 V) at the block's pins.
 
-===== ========================= ============ ============================ =========================
-run   static drop, worse rail   limit        power for the analysis       basis
-===== ========================= ============ ============================ =========================
-r03   1.25% (8.8 mV, ``VSS``)   2% per rail  91.2 mW                      estimate
-r04   1.25%                     2% per rail  90.64 mW                     estimate
-===== ========================= ============ ============================ =========================
+===== ========== ======================= ======================= ============ ======================= ==========
+run   database   static drop, ``VDD``    static drop, ``VSS``    limit        power for the analysis  basis
+===== ========== ======================= ======================= ============ ======================= ==========
+r08   6_final    1.06% (7.43 mV)         1.27% (8.9 mV)          2% per rail  91.16 mW                estimate
+r08   eco/7_eco  1.06% (7.42 mV)         1.27% (8.87 mV)         2% per rail  90.64 mW                estimate
+===== ========== ======================= ======================= ============ ======================= ==========
 
 ===== ============= ============================ ==================== ================ ==========
 run   database      power at TT, workload        leakage at TT,       of which         of which
                                                  whole block          standard cells   memories
 ===== ============= ============================ ==================== ================ ==========
-r03   6_final       91.18 mW                     1,356.3 uW           67.2 uW          1,289.0 uW
-r04   eco/7_eco     90.64 mW                     1,310.5 uW           21.5 uW          1,289.0 uW
+r08   6_final       91.16 mW                     1,354.6 uW           65.4 uW          1,289.0 uW
+r08   eco/7_eco     90.64 mW                     1,312.0 uW           23.0 uW          1,289.0 uW
+r08b  eco/7_eco     90.64 mW                     1,312.1 uW           23.2 uW          1,289.0 uW
 ===== ============= ============================ ==================== ================ ==========
 
 Every figure of both tables is an estimate. The power of the sustained workload counts 2.5 mW for each table and
 3 mW for each reorder buffer (28 mW in all) as the memories' stated power, and their leakage comes from their
-typical view. The leakage before the recovery was read by the recovery stage of run r04 on the database of r03.
-Four instances take about 362.6 mW at the workload (r04).
+typical view. The power at the workload and the drop are sign-off's; the leakage figures were read by the
+recovery stage on each database. Four instances take about 362.6 mW at the workload (r08).
 
 
 Routing and keep-out
@@ -277,7 +275,7 @@ M8-M9  free for chip signals and the chip's grid
 ====== ============================================================================================
 
 The abstract's obstruction ends at the east core edge, so it leaves the 1.08 um east core margin open on M1 to M7
-(seen on the abstract of run r02). The chip treats the whole outline as blocked on those layers.
+(x = 0 to 112.86 um in the abstract of run r08). The chip treats the whole outline as blocked on those layers.
 
 The block keeps a margin of 1.08 um inside its die edge free of cells, and the chip adds a placement halo of
 1.08 um on every side. That equals the block's core margin and the halo it gives its own memories, four 0.27 um
@@ -319,12 +317,11 @@ status logic. Its output budget is in the interface description (Stub router int
 What these notes rest on
 ========================
 
-The figures come from the records of runs r03 and r04 and from their results in Khondalite-SCR stub router (Status,
-Results of run r03). The clock means were measured with ``scripts/clock_skew.tcl`` at SS, TT and FF on the final
-database of run r02, each corner in its own session, with the parasitics extracted in the session from the kit's
-rules that also wrote ``6_final.spef``. The power straps were read from the final DEF and the abstract of run r02,
-and their positions follow from the power setup, whose offset and pitch place the same 11 straps per net on the r03
-die. The halo rests on the block's core margin, its own memory halo and the kit's placement grid.
+The figures come from the record of run r08 (its sign-off reports, the stage logs and the own scripts) and from
+the sign-off run, stage logs and own scripts of r08b on the recovery of commit ``b85095f``. The power straps were
+read from the final DEF and the abstract of run r02, and their positions follow from the power setup, whose offset
+and pitch place the same 11 straps per net on the r08 die. The halo rests on the block's core margin, its own memory
+halo and the kit's placement grid.
 
 Not checked:
 
@@ -334,5 +331,4 @@ Not checked:
   models contain.
 - The abstract carries no antenna data, so the antenna effect of the chip's link wires on the block's pin
   registers is not covered.
-- The block's drop on ``VDD`` is not in the records, only that of the worse rail.
 - Shift-mode timing at the chip level has no model.
