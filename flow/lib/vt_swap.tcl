@@ -153,4 +153,39 @@ for {set round 1} {$round <= $hold_swap_rounds} {incr round} {
 }
 puts [format "hold swap: %d cells to RVT; setup %.2f ps, hold %.2f ps" $swapped [worst_slack max] [worst_slack min]]
 
+# A hold end left under the margin is a scan input fed straight from the previous flip-flop, whose setup slack
+# lies under the floor above. Its launching flip-flop takes RVT where, after the swap, every path through the
+# flip-flop keeps the setup swap margin and no hold end at its inputs falls under the hold margin; otherwise the
+# swap is undone. In run r08 seven such ends kept 3.4 to 6 ps at FF.
+proc input_hold {inst} {
+  set found {}
+  foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == input"] {
+    lappend found [get_property $pin slack_min]
+  }
+  return $found
+}
+set flops 0
+foreach end [hold_ends $hold_swap_margin] {
+  set launch [lindex $end 1 0]
+  if {$launch eq "" || ![string match SDFH* [[$launch getMaster] getName]]} continue
+  set twin [flavour_twin $launch R]
+  if {$twin eq "NULL" || $twin eq ""} continue
+  set master [$launch getMaster]
+  set before [input_hold $launch]
+  $launch swapMaster $twin
+  set keep [expr {[instance_slack $launch slack_max] >= $setup_swap_margin}]
+  foreach old $before new [input_hold $launch] {
+    if {$old ne "INF" && $new ne "INF" && $new < $old && $new < $hold_swap_margin} {
+      set keep 0
+    }
+  }
+  if {$keep} {
+    incr flops
+  } else {
+    $launch swapMaster $master
+  }
+}
+puts [format "launching flip-flops: %d to RVT; setup %.2f ps, hold %.2f ps, %d hold ends under %.1f ps" \
+  $flops [worst_slack max] [worst_slack min] [llength [hold_ends $hold_swap_margin]] $hold_swap_margin]
+
 save_stage 5_3_vt
