@@ -99,8 +99,10 @@ C4        The own scripts judged the closed block only, and the reset    serious
           ends on a data register that reset does not clear.                      AND with ``scan_en``, so the pin is low in function.
 C5        Hold at FF was met by 0.4 ps (r03). In run r05, with hold      serious  Stage ``5_3_vt`` extracts the routed wires and moves the data  r07, r08: hold at FF +3.4 ps
           repaired to 10 ps after setup at global route, ``addr_in[5]``           cells of every hold path under 6 ps, in both modes, to RVT     at sign-off, 333 cells to RVT;
-          of table 3 still ended at -1.1 ps, having lost over 10 ps in            where they keep 100 ps of setup, with placement and wiring     seven scan inputs with no
-          routing. Of the 20 worst ends six are macro inputs.                     kept. Global route returns to r03's repair (5 ps).             cell stay under 6 ps
+          of table 3 still ended at -1.1 ps, having lost over 10 ps in            where they keep 100 ps of setup, with placement and wiring     seven scan inputs stay under
+          routing. Of the 20 worst ends six are macro inputs.                     kept. Global route returns to r03's repair (5 ps). A last      6 ps. r08c: +6.0 ps at FF on
+                                                                                  step moves the launching flip-flop of a scan input left under  the closed block (TT 5.8 ps),
+                                                                                  6 ps to RVT where setup keeps 15 ps (commit ``527d57f``).      +5.2 ps after recovery
 C6        Run r05 put a repair buffer's 85-pin net up to 22 ps over the  serious  The placement repair caps fanout at 32. In r07 that left a     r07 showed the capped net
           320 ps slew limit once extracted, on both databases.                    32-load BUFx2 at 330.8 ps, so ``5_3_vt`` also moves the        over; r08: worst slew 293.9 ps
                                                                                   driver of every net over 290 ps to SLVT.                       at SS, ``electrical`` passes on

@@ -25,16 +25,26 @@ r08   eco/7_eco  SIGNOFF PASS, 29 checks   +10.0 ps, estimate  +4.2 ps,        +
                                                                estimate        estimate
 r08b  eco/7_eco  SIGNOFF PASS, 31 checks   +10.0 ps, estimate  +4.2 ps,        +10.6 ps,     51,807
                                                                estimate        estimate
+r08c  6_final    six checks only, all      +15.0 ps, estimate  +6.0 ps,        +6.0 ps,      51,807
+                 passed                                        estimate        estimate
+r08c  eco/7_eco  five checks only, all     +10.0 ps, estimate  +5.2 ps,        +10.6 ps,     51,807
+                 passed                                        estimate        estimate
 ===== ========== ========================= =================== =============== ============= ==============
 
-Slack is in functional mode with extracted parasitics and 5% OCV.
+Slack is in functional mode with extracted parasitics and 5% OCV. Run r08c is commit ``527d57f``, whose routed Vt
+stage also moves the launching flip-flops of seven scan inputs to RVT, rerun from r08's routed database with the
+recovery of ``b85095f``. Only six checks were run on its closed block (``slack``, ``electrical``, ``routing``,
+``lvs``, ``drc``, ``clocks``) and five on its recovered block (``slack``, ``electrical``, ``frozen``, ``lvs``,
+``rebuilt``).
 
 
 Views
 =====
 
 ``make views`` reads ``eco/7_eco.odb`` and writes every view into ``views/`` of the flow folder. The text views are
-committed under ``views/`` at the top of the repository, each with a first line naming its generator. The netlist,
+committed under ``views/`` at the top of the repository, each with a first line naming its generator. They were
+written by r08c's build. Its LEF, pin file and constraints equal r08's, and its timing models differ from r08's
+in 12 values of each model, by at most 0.16 ps. The netlist,
 parasitics and stream are build products and are not committed.
 
 =============== =================================== ==================================================== =========

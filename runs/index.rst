@@ -23,6 +23,8 @@ r07   make signoff, after recovery      ECO            +10.0      0.0       +4.2
 r08   make signoff, closed block        route          +15.0      0.0       +3.4      0          0         7,651
 r08   make signoff, after recovery      ECO            +10.0      0.0       +4.2      0          0         7,651
 r08b  recovery of b85095f on r08        ECO            +10.0      0.0       +4.2      0          0         7,651
+r08c  527d57f on r08's route, closed    route          +15.0      0.0       +6.0      0          0         7,651
+r08c  527d57f on r08's route, recovered ECO            +10.0      0.0       +5.2      0          not run   7,651
 ===== ================================= ============== ========== ========= ========= ========== ========= ============
 
 Records:
@@ -42,4 +44,5 @@ Records:
 - ``r08_closure.rst``: one ``make signoff RECORD=1`` from a clean clone that gave SIGNOFF PASS on the closed block
   and on its leakage recovery, with every own script passing on both; and r08b, the recovery of commit
   ``b85095f`` (slew held to 290 ps) on r08's closed block, judged by a full sign-off run with the committed views
-  under ``[[rebuilt]]``.
+  under ``[[rebuilt]]``; and r08c, the routed Vt stage of commit ``527d57f`` (launching flip-flops of seven scan
+  inputs to RVT) rerun from r08's routed database, judged by partial sign-off runs.

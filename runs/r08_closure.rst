@@ -185,6 +185,40 @@ Every own script passed on r08b's recovered block (``make -k own-checks`` with i
 bar): every chain shifts, no control output is unknown from edge R + 2 to R + 501 in ``eco/7_eco.v``, the Vt
 shares are as above, utilization 57.2%, and the clock figures equal those of r08's recovered block at every corner.
 
+After the run: r08c, the hold margin at seven scan inputs
+=========================================================
+
+Seven hold ends kept 3.4 to 6 ps at FF on r08's closed block, under the 6 ps that the block keeps for flat chip
+timing. Each is a scan input fed straight from the previous flip-flop, such as ``g_link[3].u_link_input.timer[10]``
+from ``timer[7]``, so the only cell on the path is the launching flip-flop, whose setup slack (43.9 ps for
+``timer[7]``) lies under the 100 ps floor of the hold swap. As RVT, ``timer[7]`` gives that end 12.2 ps of hold and
+keeps 18.4 ps of setup, read in an OpenROAD session on r08's closed block.
+
+Commit ``527d57f`` adds a last step to ``5_3_vt``: the launching flip-flop of each end still under 6 ps takes RVT
+where every path through it keeps the 15 ps setup swap margin and no hold end at its inputs falls under 6 ps, and
+the swap is undone otherwise. It was run from r08's routed database (a clone of ``527d57f`` with r08's build
+folder copied in, so that ``make gds`` redid only ``5_3_extract``, ``5_3_vt``, ``6_final`` and the stream, on four
+threads). This is r08c, not a clean-clone run::
+
+    hold swap: 333 cells to RVT; setup 20.71 ps, hold 3.42 ps
+    launching flip-flops: 7 to RVT; setup 20.71 ps, hold 6.00 ps, 0 hold ends under 6.0 ps
+
+``signoff run signoff/stub_router.toml --only slack,electrical,routing,lvs,drc,clocks`` passed all six on r08c's
+closed block: setup +15.0 ps at SS as in r08, hold +6.0 ps at FF (r08: +3.4 ps), 5.8 ps at TT and 6.0 ps at SS.
+The stage judges hold at SS and FF only, so the TT figure is under the 6 ps margin. The leakage recovery of
+``b85095f`` on it (879 s) reached 86.0% RVT and 23.2 uW of standard-cell TT leakage, as r08b, and ended at
++10.0 ps of setup at SS and +5.2 ps of hold at FF in its own timing report (r08b: +4.2 ps), since its hold floor is
+1 ps. A hold floor of 6 ps was tried on the same closed block and the recovery stopped with one end in each mode
+that its settle step could not bring back over the floor (the log does not name it), so the floor stays at 1 ps.
+``signoff run signoff/stub_router_eco.toml --only slack,electrical,frozen,lvs,rebuilt`` on r08c's recovered
+block passed all
+five, with the views committed here under ``[[rebuilt]]``: setup +10.0 ps at SS, hold +5.2 ps at FF and 8.6 ps at
+TT, and a worst slew of 290.0 ps at SS.
+
+The three timing models that r08c's build wrote differ from r08's in a few arcs (12 lines of the FF model), and the
+LEF, pin file and constraints are the same. The committed views are r08c's, so that ``rebuilt`` compares the
+release run's build with views of the flow that it runs.
+
 What this run settled, and what follows
 =======================================
 
@@ -192,15 +226,17 @@ What this run settled, and what follows
   recovery, with every own script passing on both databases. The router's patches reach the stream again, and the
   slew swap of ``5_3_vt`` keeps the closed block under 294 ps.
 - Setup at SS (+15.0 ps) is above r03's +7.0 ps, and hold at FF (+3.4 ps) above r03's +0.4 ps.
-- The database that ships is the recovery of ``b85095f``, judged here by r08b. The release run, one ``make
-  signoff RELEASE=1`` from a clean clone of the release commit, is still to be made.
+- The database that ships is built by ``5_3_vt`` of ``527d57f`` and the recovery of ``b85095f``, judged here in
+  parts by r08b and r08c. The release run, one ``make signoff RELEASE=1`` from a clean clone of the release
+  commit, is still to be made, and is the first full run of both changes.
 
 What is thin or unchecked
 =========================
 
 - Every figure that touches the memories rests on their typical view with a 10% derate.
-- Seven scan inputs keep between 3.4 and 6 ps of hold at FF, under the 6 ps kept for flat chip timing, since no
-  cell lies on their paths.
+- In r08, seven scan inputs kept between 3.4 and 6 ps of hold at FF, under the 6 ps kept for flat chip timing.
+  On r08c's closed block they have 6.0 ps, but hold at TT is 5.8 ps, and the recovered block has 5.2 ps at FF,
+  because the recovery's hold floor is 1 ps and a 6 ps floor did not settle.
 - The DRC deck ran on 44 of the die's 216 windows, as signoff chooses them, not on the whole die.
 - The ``rtl`` check rests on 20,000 random cycles for two compare points (``config_word[30]``,
   ``config_word[31]``), not on a proof.

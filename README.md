@@ -36,8 +36,13 @@ row stands in `signoff/pending` (commit `14c550c` removed the file).
 After r08, commit `b85095f` holds the leakage recovery to 290 ps of slew, since r08's recovered block kept
 317.5 ps on the `scan_en` tree against the 320 ps limit. That recovery was run on r08's closed block (r08b in the
 records, not a clean-clone run) and judged by a full `signoff run signoff/stub_router_eco.toml`, with the
-committed views under `[[rebuilt]]`: SIGNOFF PASS, 31 passed (among them `rebuilt`, `frozen` and `record`), 3 not applicable, with setup +10.0 ps at SS, hold +4.2 ps at FF, a worst slew of 290.0 ps at SS, 86.0% RVT and a standard-cell TT leakage of 23.2 uW. The views in `views/` were written by r08's build, and
-r08b's build wrote the same seven files byte for byte. The release run, one `make signoff RELEASE=1` from a
+views of r08 under `[[rebuilt]]`: SIGNOFF PASS, 31 passed (among them `rebuilt`, `frozen` and `record`), 3 not applicable, with setup +10.0 ps at SS, hold +4.2 ps at FF, a worst slew of 290.0 ps at SS, 86.0% RVT and a standard-cell TT leakage of 23.2 uW. Commit `527d57f` then gave
+`5_3_vt` a last step for the seven scan inputs that kept 3.4 to 6 ps of hold at FF: their launching flip-flops take
+RVT where setup keeps 15 ps. Rerun on r08's routed database (r08c, not a clean-clone run), it took hold at FF to
++6.0 ps with setup at SS still +15.0 ps, and `signoff --only slack,electrical,routing,lvs,drc,clocks` passed on
+the closed block; the recovery on it ended at +5.2 ps of hold at FF, and its partial sign-off passed `rebuilt`, `frozen`, `lvs`,
+`electrical` and `slack`. The
+views in `views/` are r08c's: its timing models differ from r08's in a few arcs. The release run, one `make signoff RELEASE=1` from a
 clean clone of the release commit, has not been made yet, so release 1.0 is not signed off.
 
 The memories have only a typical timing view, so every figure that rests on them is an estimate.
@@ -57,8 +62,9 @@ The memories have only a typical timing view, so every figure that rests on them
 | placed cells | about 50,000 | 51,807 routed | r08 |
 
 Also open or thin: the `rtl` check rests on random simulation for two register bits (`config_word[30]`,
-`config_word[31]`); seven scan inputs keep 3.4 to 6 ps of hold at FF, under the 6 ps that the block keeps for flat
-chip timing, as no cell lies on their paths to swap; the DRC deck ran on 44 of the die's 216 windows, as signoff
+`config_word[31]`); the 6 ps of hold that the block keeps for flat chip timing holds at SS and FF on r08c's closed
+block, but TT reads 5.8 ps and the recovered block 5.2 ps at FF, since the recovery's hold floor is 1 ps (a 6 ps
+floor was tried and did not settle); the DRC deck ran on 44 of the die's 216 windows, as signoff
 chooses them.
 
 ## Building and testing
