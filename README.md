@@ -35,22 +35,27 @@ row stands in `signoff/pending` (commit `14c550c` removed the file).
 
 After r08, commit `b85095f` holds the leakage recovery to 290 ps of slew, since r08's recovered block kept
 317.5 ps on the `scan_en` tree against the 320 ps limit. That recovery was run on r08's closed block (r08b in the
-records, not a clean-clone run) and judged by a full `signoff run signoff/stub_router_eco.toml`, with the
-views of r08 under `[[rebuilt]]`: SIGNOFF PASS, 31 passed (among them `rebuilt`, `frozen` and `record`), 3 not applicable, with setup +10.0 ps at SS, hold +4.2 ps at FF, a worst slew of 290.0 ps at SS, 86.0% RVT and a standard-cell TT leakage of 23.2 uW. Commit `527d57f` then gave
-`5_3_vt` a last step for the seven scan inputs that kept 3.4 to 6 ps of hold at FF: their launching flip-flops take
-RVT where setup keeps 15 ps. Rerun on r08's routed database (r08c, not a clean-clone run), it took hold at FF to
-+6.0 ps with setup at SS still +15.0 ps, and `signoff --only slack,electrical,routing,lvs,drc,clocks` passed on
-the closed block; the recovery on it ended at +5.2 ps of hold at FF, and its partial sign-off passed `rebuilt`, `frozen`, `lvs`,
-`electrical` and `slack`. The
-views in `views/` are r08c's: its timing models differ from r08's in a few arcs. The release run, one `make signoff RELEASE=1` from a
-clean clone of the release commit, has not been made yet, so release 1.0 is not signed off.
+records, not a clean-clone run) and judged by a full `signoff run signoff/stub_router_eco.toml` with r08's views
+under `[[rebuilt]]`: SIGNOFF PASS, 31 passed (among them `rebuilt`, `frozen` and `record`), 3 not applicable, with
+setup +10.0 ps at SS, hold +4.2 ps at FF, a worst slew of 290.0 ps at SS, 86.0% RVT and 23.2 uW of standard-cell
+TT leakage.
+
+Commit `527d57f` then gave `5_3_vt` a last step for the seven scan inputs that kept 3.4 to 6 ps of hold at FF:
+their launching flip-flops take RVT where setup keeps 15 ps. Rerun on r08's routed database (r08c, not a
+clean-clone run), it took hold at FF to +6.0 ps with setup at SS still +15.0 ps, and `signoff --only
+slack,electrical,routing,lvs,drc,clocks` passed on the closed block. The recovery on it ended at +5.2 ps of hold
+at FF, and `signoff --only slack,electrical,frozen,lvs,rebuilt` passed on it. The views in `views/` are r08c's;
+its timing models differ from r08's in 12 values each, by at most 0.16 ps.
+
+The release run, one `make signoff RELEASE=1` from a clean clone of the release commit, has not been made yet, so
+release 1.0 is not signed off, and no full run has yet built `b85095f` and `527d57f` together.
 
 The memories have only a typical timing view, so every figure that rests on them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +15.0 ps at SS on the closed block, +10.0 ps after recovery | r08 |
-| hold | met in both modes at every corner, 8 ps uncertainty | +3.4 ps at FF on the closed block, +4.2 ps after recovery | r08 |
+| hold | met in both modes at every corner, 8 ps uncertainty | +3.4 ps at FF on the closed block, +4.2 ps after recovery (r08c: +6.0 and +5.2 ps) | r08 |
 | latency, pin to reorder buffer | at most 12 cycles | 11 (`latency_cycles`) | r08 bench `latency` |
 | writes into one port | 1.0 per cycle | 1.0 (`port_write_rate`) | r08 bench `burst` |
 | sustained workload | 0.2 stubs per link per cycle, no drops | 0.2 and 0 drops (`workload_link_rate`, `workload_drops`) | r08 bench `workload` |
