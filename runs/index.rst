@@ -2,10 +2,10 @@
 Runs
 ====
 
-Every run that decided something has a record in this folder. Figures are from the run's own reports. Slack is
-at the slow corner (SS) in func mode with 5% derates and 30 ps setup uncertainty; before the clock tree the clock is
-ideal. Area is standard-cell area without macros or taps. Hold, overflow and DRC are given once the stage that
-measures them has run.
+Every run that decided something has a record in this folder. Figures are from the run's own reports. Slack is at
+the slow corner (SS) in func mode with 5% derates and 30 ps setup uncertainty; before the clock tree the clock is
+ideal. Hold is the worst over the corners and both modes. Area is standard-cell area without macros or taps. Hold,
+overflow and DRC are given once the stage that measures them has run.
 
 ===== ================================= ============== ========== ========= ========= ========== ========= ============
 run   design                            stage          WNS (ps)   TNS (ps)  hold (ps) overflow   DRC       area (um2)
@@ -23,8 +23,10 @@ r07   make signoff, after recovery      ECO            +10.0      0.0       +4.2
 r08   make signoff, closed block        route          +15.0      0.0       +3.4      0          0         7,651
 r08   make signoff, after recovery      ECO            +10.0      0.0       +4.2      0          0         7,651
 r08b  recovery of b85095f on r08        ECO            +10.0      0.0       +4.2      0          0         7,651
-r08c  527d57f on r08's route, closed    route          +15.0      0.0       +6.0      0          0         7,651
+r08c  527d57f on r08's route, closed    route          +15.0      0.0       +5.8      0          0         7,651
 r08c  527d57f on r08's route, recovered ECO            +10.0      0.0       +5.2      0          not run   7,651
+r09   release run, closed block         route          +15.0      0.0       +5.8      0          0         7,651
+r09   release run, after recovery       ECO            +10.0      0.0       +5.2      0          0         7,651
 ===== ================================= ============== ========== ========= ========= ========== ========= ============
 
 Records:
@@ -46,3 +48,7 @@ Records:
   ``b85095f`` (slew held to 290 ps) on r08's closed block, judged by a full sign-off run with the committed views
   under ``[[rebuilt]]``; and r08c, the routed Vt stage of commit ``527d57f`` (launching flip-flops of seven scan
   inputs to RVT) rerun from r08's routed database, judged by partial sign-off runs.
+- ``r09_release.rst``: the release run of release 1.0, one ``make signoff RELEASE=1`` from a clean clone of
+  ``66debe1``, the first full run of ``b85095f`` and ``527d57f`` together: SIGNOFF PASS with ``--release`` on the
+  closed block and on its leakage recovery, ``rebuilt`` passing on the committed views, and every own script passing
+  on both databases.

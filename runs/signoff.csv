@@ -10,7 +10,7 @@ stub_router,core_area_um2,18862.9
 stub_router,die_area_um2,19473.5
 stub_router,excepted_endpoints,0
 stub_router,exceptions,2
-stub_router,hold_slack_ns,0.003425
+stub_router,hold_slack_ns,0.005778
 stub_router,period_ns,1
 stub_router,power_mw,91.1561
 stub_router,setup_slack_ns,0.014994
@@ -28,10 +28,10 @@ stub_router_eco,core_area_um2,18862.9
 stub_router_eco,die_area_um2,19473.5
 stub_router_eco,excepted_endpoints,0
 stub_router_eco,exceptions,2
-stub_router_eco,hold_slack_ns,0.004189
+stub_router_eco,hold_slack_ns,0.005245
 stub_router_eco,period_ns,1
 stub_router_eco,power_mw,90.6375
-stub_router_eco,setup_slack_ns,0.010013
+stub_router_eco,setup_slack_ns,0.010014
 stub_router_eco,synth_cells,43095
 stub_router_eco,timed_endpoints,40218
 stub_router_eco,wire_length_um,314065
