@@ -103,6 +103,7 @@ C5        Hold at FF was met by 0.4 ps (r03). In run r05, with hold      serious
           routing. Of the 20 worst ends six are macro inputs.                     kept. Global route returns to r03's repair (5 ps). A last      6 ps. r08c: +6.0 ps at FF on
                                                                                   step moves the launching flip-flop of a scan input left under  the closed block (TT 5.8 ps),
                                                                                   6 ps to RVT where setup keeps 15 ps (commit ``527d57f``).      +5.2 ps after recovery
+                                                                                                                                                 r09 release run: the same
 C6        Run r05 put a repair buffer's 85-pin net up to 22 ps over the  serious  The placement repair caps fanout at 32. In r07 that left a     r07 showed the capped net
           320 ps slew limit once extracted, on both databases.                    32-load BUFx2 at 330.8 ps, so ``5_3_vt`` also moves the        over; r08: worst slew 293.9 ps
                                                                                   driver of every net over 290 ps to SLVT.                       at SS, ``electrical`` passes on
@@ -116,7 +117,7 @@ C8        Stage ``5_3_vt`` extracted and wrote its database in one       serious
 C9        The leakage recovery held Liberty's 320 ps slew limit with no  minor    The recovery holds every pin to the 290 ps threshold of        r08b: worst slew 290.0 ps
           margin, and on r07's reworked closed block left 317.5 ps on             ``5_3_vt`` (``set_max_transition``, set again at each reading  at SS after the recovery of
           the ``scan_en`` tree.                                                   of a mode's constraints), commit ``b85095f``.                  ``b85095f``; a full run of
-                                                                                                                                                 it is the release run
+                                                                                                                                                 it is r09, with 290.0 ps
 H1        The views were written from the closed block, not the          serious  ``make views`` reads ``eco/7_eco``. Its parasitics are those   r05 views
           recovered database that ships.                                          of ``6_final``, since the recovery keeps every wire.
 H2        No pin file was handed over.                                   minor    ``stub_router.pins`` lists every signal port with direction,   ``make test-views``
@@ -129,6 +130,7 @@ H4        Shift mode had no hand-off constraints.                        minor  
                                                                                   one, each with its reference register by name.
 H5        The hand-off could not be compared with a later build.         minor    ``make views-commit`` copies the text views to ``views/``,     r08b: ``rebuilt`` passes on
                                                                                   which ``[[rebuilt]]`` of the recovery's configuration names.   the seven committed views
+                                                                                                                                                 and r09 on the views it built
 H6        The layout picture showed no design at the README's width.     minor    ``make picture`` colours the cells by unit over the macros and r05 picture
                                                                                   pins.
 ========= ============================================================== ======== ============================================================== ==================================

@@ -4,73 +4,73 @@
 It takes module-local stubs from eight receive links, converts them to global coordinates through four transform
 tables, assigns each stub to one or two of three overlapping azimuth sectors, and sends every sector's stubs,
 sorted by bunch crossing, to two processing-board slots on six transmit links. It is built as an ASAP7 hard macro
-at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), one flat level with 51,807 standard cells (run r08), four
+at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), one flat level with 51,807 standard cells (run r09), four
 fakeram7_128x64 tables and six fakeregfile_128x64 reorder buffers. The chip carries four instances.
 
 <img src="runs/pictures/r08_units_small.png" width="240" alt="routed stub_router with its cells coloured by unit: link inputs and reorder ports at the west edge around the reorder buffers, output buffers and crossbar in the middle, the pipelines beside the tables on the east edge">
 
-The routed block of run r08 after leakage recovery, cells coloured by unit (`make picture`): link inputs (blue) and
+The routed block of runs r08 and r09 after leakage recovery (r09's picture is byte for byte r08's, since the Vt
+swaps keep every placement), cells coloured by unit (`make picture`): link inputs (blue) and
 reorder ports (orange) along the west edge, where every link pin lies, around the two staggered columns of reorder
 buffers (B0 to B5), the output buffers and crossbar (purple) in the middle, frame control and configuration
 (vermillion), and pipeline 0 (green) and pipeline 1 (sky blue) beside the tables (T0 to T3) on the east edge.
 Clock-tree and delay cells are grey. The data flow runs east to the tables and folds back west to the transmit
 pins. The full picture with its legend is `runs/pictures/r08_units.png`.
 
-## Status
+## Release 1.0
 
-The RTL is frozen at commit `6c31193`. Later RTL changes need a reason from a report, a review or a failing test.
+**Release 1.0 is signed off by run r09** (`runs/r09_release.rst`): one `make signoff RELEASE=1 THREADS=8` from a
+clean clone of commit `66debe1`, with an empty build folder, 12,525 s. It built the closed block, its leakage
+recovery and the hand-off views, ran `signoff run ... --release` on both configurations and every own script on both
+databases. What ships is the recovered block, `eco/7_eco`.
 
-**Run r08 signed the block off.** It was one `make signoff RECORD=1 THREADS=8` from a clean clone of commit
-`14c550c`, with an empty build folder. It built the closed block, its leakage recovery and the hand-off views, ran
-`signoff` on both configurations and every own script on both databases, and took 13,518 s
-(`runs/r08_closure.rst`):
-
-| configuration | verdict |
+| configuration | verdict with `--release` |
 |---|---|
-| `signoff/stub_router.toml` (closed block, `6_final`) | SIGNOFF PASS, 28 passed, 6 not applicable |
-| `signoff/stub_router_eco.toml` (leakage recovery, `eco/7_eco`) | SIGNOFF PASS, 29 passed, 5 not applicable |
+| `signoff/stub_router.toml` (closed block, `6_final`) | SIGNOFF PASS, 29 passed, 5 not applicable (frozen, antenna, rebuilt, levels, faults) |
+| `signoff/stub_router_eco.toml` (leakage recovery, `eco/7_eco`) | SIGNOFF PASS, 31 passed, 3 not applicable (antenna, levels, faults) |
 
-Every own script passed on both databases. `runs/signoff.csv` holds run r08 for both names, and no
-row stands in `signoff/pending` (commit `14c550c` removed the file).
-
-After r08, commit `b85095f` holds the leakage recovery to 290 ps of slew, since r08's recovered block kept
-317.5 ps on the `scan_en` tree against the 320 ps limit. That recovery was run on r08's closed block (r08b in the
-records, not a clean-clone run) and judged by a full `signoff run signoff/stub_router_eco.toml` with r08's views
-under `[[rebuilt]]`: SIGNOFF PASS, 31 passed (among them `rebuilt`, `frozen` and `record`), 3 not applicable, with
-setup +10.0 ps at SS, hold +4.2 ps at FF, a worst slew of 290.0 ps at SS, 86.0% RVT and 23.2 uW of standard-cell
-TT leakage.
-
-Commit `527d57f` then gave `5_3_vt` a last step for the seven scan inputs that kept 3.4 to 6 ps of hold at FF:
-their launching flip-flops take RVT where setup keeps 15 ps. Rerun on r08's routed database (r08c, not a
-clean-clone run), it took hold at FF to +6.0 ps with setup at SS still +15.0 ps, and `signoff --only
-slack,electrical,routing,lvs,drc,clocks` passed on the closed block. The recovery on it ended at +5.2 ps of hold
-at FF, and `signoff --only slack,electrical,frozen,lvs,rebuilt` passed on it. The views in `views/` are r08c's;
-its timing models differ from r08's in 12 values each, by at most 0.16 ps.
-
-The release run, one `make signoff RELEASE=1` from a clean clone of the release commit, has not been made yet, so
-release 1.0 is not signed off, and no full run has yet built `b85095f` and `527d57f` together.
+On the recovered block `rebuilt` found the seven committed views in `views/` equal to those that the run built, and
+`frozen` found ports, logic, clock tree, placement, pins and every layer as on the closed block. Every own script
+passed on both databases. No row stands in `signoff/pending`. The RTL is frozen at commit `6c31193`; later RTL
+changes need a reason from a report, a review or a failing test.
 
 The memories have only a typical timing view, so every figure that rests on them is an estimate.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +15.0 ps at SS on the closed block, +10.0 ps after recovery | r08 |
-| hold | met in both modes at every corner, 8 ps uncertainty | +3.4 ps at FF on the closed block, +4.2 ps after recovery (r08c: +6.0 and +5.2 ps) | r08 |
-| latency, pin to reorder buffer | at most 12 cycles | 11 (`latency_cycles`) | r08 bench `latency` |
-| writes into one port | 1.0 per cycle | 1.0 (`port_write_rate`) | r08 bench `burst` |
-| sustained workload | 0.2 stubs per link per cycle, no drops | 0.2 and 0 drops (`workload_link_rate`, `workload_drops`) | r08 bench `workload` |
-| outline | at most 19,500 um2 (goal), 1.5:1, long edge west, 52% starting utilization | 113.94 x 170.91 um die (19,473.5 um2) | r08 |
-| electrical | Liberty's and the SDC's slew and capacitance limits | met; worst slew at SS 293.9 ps on the closed block, 317.5 ps after recovery (290.0 ps with commit `b85095f`, r08b) | r08 |
-| SLVT share | at most 32% | 0.8% of 51,807 cells | r08 |
-| RVT share after leakage recovery | at least 35% | 86.3%, standard-cell leakage at TT 65.4 to 23.0 uW (r08b: 86.0%, 23.2 uW) | r08 |
-| static IR drop, DRC, LVS | 2% per rail, clean, clean | 1.27% (8.9 mV, `VSS`) at 91.2 mW (an estimate on the memories' stated power); DRC clean on the windows that signoff chooses; LVS clean | r08 |
-| placed cells | about 50,000 | 51,807 routed | r08 |
+| target | specification | measured in r09 |
+|---|---|---|
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +10.0 ps at SS after recovery (+15.0 ps on the closed block) |
+| hold | met in both modes at every corner, 8 ps uncertainty | +5.2 ps at FF, +8.6 ps at TT, +10.6 ps at SS after recovery (closed block: +6.0, +5.8, +6.0 ps) |
+| latency, pin to reorder buffer | at most 12 cycles | 11 (`latency_cycles`, bench `latency`) |
+| writes into one port | 1.0 per cycle | 1.0 (`port_write_rate`, bench `burst`) |
+| sustained workload | 0.2 stubs per link per cycle, no drops | 0.2 and 0 drops (`workload_link_rate`, `workload_drops`) |
+| outline | at most 19,500 um2 (goal), 1.5:1, long edge west, 52% starting utilization | 113.94 x 170.91 um die (19,473.5 um2), core 1.510:1, 51.9% at the floorplan |
+| electrical | Liberty's and the SDC's slew and capacitance limits | met; worst slew at SS 290.0 ps after recovery (293.9 ps on the closed block), limit 320 ps |
+| SLVT share | at most 32% | 0.8% of 51,807 cells |
+| RVT share after leakage recovery | at least 35% | 86.0%; standard-cell leakage at TT 65.4 to 23.2 uW |
+| static IR drop, DRC, LVS | 2% per rail, clean, clean | 1.27% (8.87 mV, `VSS`) at 90.64 mW, an estimate on the memories' stated power; DRC clean on the windows that signoff chooses; LVS clean |
+| placed cells | about 50,000 | 51,807 routed |
 
-Also open or thin: the `rtl` check rests on random simulation for two register bits (`config_word[30]`,
-`config_word[31]`); the 6 ps of hold that the block keeps for flat chip timing holds at SS and FF on r08c's closed
-block, but TT reads 5.8 ps and the recovered block 5.2 ps at FF, since the recovery's hold floor is 1 ps (a 6 ps
-floor was tried and did not settle); the DRC deck ran on 44 of the die's 216 windows, as signoff
-chooses them.
+Open or thin in release 1.0:
+
+- The block aims to keep 6 ps of hold for flat chip timing, where its hold may read worse than alone. The closed
+  block meets it at SS and FF but reads 5.8 ps at TT, and the recovered block, which ships, reads 5.2 ps at
+  FF, since the recovery's hold floor is 1 ps (a 6 ps floor was tried on r08c and did not settle). Sign-off's own
+  hold limit of 0 ps is met at every corner in both modes.
+- The `rtl` check rests on 20,000 random cycles for two compare points (`config_word[30]`, `config_word[31]`), not
+  on a proof.
+- The DRC deck ran on 44 of the die's 216 windows, as signoff chooses them, not on the whole die.
+- The timing models carry no OCV derate, and every figure that rests on the memories is an estimate.
+
+Release 1.0 is commit `66debe1`; the commits after it change only records and documents. To rebuild the hand-off,
+clone it beside the specification's limits, leave `build/` empty (or make it a link to an empty folder) and run
+`make signoff RELEASE=1 THREADS=8`, about 3.5 hours on eight threads. The views are then in `build/flow/views`
+(LEF, pin file, SS/TT/FF timing models, func and shift constraints, netlist, SPEF and GDS), and `make views` alone
+rebuilds them from an existing flow folder. `doc/integration.rst` tells the chip team how to use them.
+
+Runs before the release: r08 (`runs/r08_closure.rst`), one `make signoff RECORD=1` of commit `14c550c`, gave
+SIGNOFF PASS on both configurations and wrote `runs/signoff.csv`, whose slack rows were renewed from r09's build.
+Commit `b85095f` then held the recovery's slew to 290 ps (r08b), and commit `527d57f` moved the launching
+flip-flops of seven scan inputs to RVT (r08c), each judged on r08's databases before r09 built them together.
 
 ## Building and testing
 
@@ -137,11 +137,11 @@ and 10 fF, `tx0_data[0]` reads 396 ps in the model and 417 ps in flat timing wit
 typical view of the memories, so their figures are estimates. In functional mode `scan_en` is held low, so it has
 no arc, and no model of shift mode is written.
 
-The views in `views/` were written by `make views` inside run r08's `make signoff` (442 s on eight threads) from
-its recovered block, and copied by `make views-commit`. Each model gives 19,473.5 um2, the die area, as its area and
+The views in `views/` were written by r08c's build from its recovered block and copied by `make views-commit`.
+The release run r09 wrote the same seven files byte for byte (`make views`, 554 s on eight threads), and its
+`rebuilt` check passed on them. Each model gives 19,473.5 um2, the die area, as its area and
 has 702 signal pins besides `VDD` and `VSS`; the pin file holds 702 ports, 682 of them link pins, and the LEF 704
-pins. The recovery of commit `b85095f`, run on r08's closed block (r08b), gave the same seven files byte for byte,
-and its `signoff run` passed `rebuilt` on them.
+pins. The LEF, pin file and constraints are byte for byte those of run r08.
 
 The paragraphs below were measured on earlier copies and are kept with the run they name. On a copy of the final
 database of run r02 (51,133 cells, die 114.48 x 171.72 um) and a leakage recovery of it to 88.0% RVT, which is not a
@@ -176,9 +176,9 @@ threshold of the routed Vt stage and 30 ps under Liberty's 320 ps (`flow/lib/eco
 left out. The flavours share footprints, so the routing stays as it is.
 `signoff/stub_router_eco.toml` judges the result with the block's limits and a `[frozen]` table that keeps ports,
 logic, clock tree, placement, pins and every layer of the closed database. `make signoff` runs the recovery and
-judges both databases. In run r08 RVT rose from 0.6% to 86.3%, TT leakage of the standard cells fell from 65.4 to
-23.0 uW and that of the block from 1,354.6 to 1,312.0 uW, as the memories take 1,289.0 uW. With the 290 ps slew
-bound of commit `b85095f`, on r08's closed block (r08b), RVT reached 86.0% and the standard cells 23.2 uW.
+judges both databases. In the release run r09 RVT rose from 0.7% to 86.0%, TT leakage of the standard cells fell
+from 65.4 to 23.2 uW and that of the block from 1,354.6 to 1,312.1 uW, as the memories take 1,289.0 uW. Run r08,
+before the 290 ps slew bound of commit `b85095f`, reached 86.3% and 23.0 uW.
 
 ## Own sign-off scripts
 
@@ -205,12 +205,12 @@ the same cell and give each flip-flop a 20 ps clock-to-output delay (`tests/cell
 a register behind a deeper branch of the clock tree takes its neighbour's new value. The macros use the project's
 models in `tb/models/`.
 
-### Results of run r08
+### Results of run r09
 
-`make signoff` ran every script on both databases of run r08 (`6_final` and `eco/7_eco`, and `1_synth.v`, `6_final.v`
-and `eco/7_eco.v` for the reset), and every script passed. Every chain shifts (eight chains of 1,178 flip-flops, none
+`make signoff` ran every script on both databases of the release run r09 (`6_final` and `eco/7_eco`, and
+`1_synth.v`, `6_final.v` and `eco/7_eco.v` for the reset), and every script passed. Every chain shifts (eight chains of 1,178 flip-flops, none
 inverting, 9,424 in all). No control output is unknown from edge R + 2 to R + 501 with `rst_n` low at three edges.
-SLVT is 0.8% of 51,807 cells on both; RVT is 0.6% on the closed block and 86.3% after recovery. The core is
+SLVT is 0.8% of 51,807 cells on both; RVT is 0.7% on the closed block and 86.0% after recovery. The core is
 111.78 x 168.75 um (1.510:1), with 51.9% utilization at the floorplan and 57.2% at the end. With extracted parasitics,
 on the recovered block (the closed block reads within 0.1 ps):
 
