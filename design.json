@@ -40,7 +40,8 @@
       "+test=silent_link",
       "+test=disable",
       "+test=config",
-      "+test=full_bins"
+      "+test=full_bins",
+      "+test=link_states"
     ]
   },
   "spec": "doc/specification.rst",

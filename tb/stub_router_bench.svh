@@ -1481,6 +1481,9 @@ class stub_router_bench;
   endfunction
 
   `include "stub_router_runs.svh"
+  `include "stub_router_runs_links.svh"
+  `include "stub_router_runs_config.svh"
+  `include "stub_router_runs_ports.svh"
 
   function void setup();
     edge_count = 0;
@@ -1558,6 +1561,7 @@ class stub_router_bench;
       "disable": run_disable();
       "config": run_config();
       "full_bins": run_full_bins();
+      "link_states": run_link_states();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1132,6 +1132,7 @@
     wait_edges(4);
     err_low_required = 1;
     check_counters_plain();
+    run_config_path();
   endtask
 
   // full bin_list: overfull bin_list on port 0 with an overlap whose other copy is kept, then 300 stubs over one bin
@@ -1175,4 +1176,5 @@
     wait_frame_done(first + 3, 20000);
     wait_queues_empty(1000);
     check_counters_plain();
+    run_port_paths();
   endtask

@@ -1,0 +1,3 @@
+  task automatic run_config_path();
+
+  endtask

@@ -1,0 +1,4 @@
+  task automatic run_link_states();
+
+    power_up(4);
+  endtask

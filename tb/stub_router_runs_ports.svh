@@ -1,0 +1,3 @@
+  task automatic run_port_paths();
+
+  endtask
