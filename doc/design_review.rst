@@ -5,7 +5,8 @@ Design review
 The plan of the stub router was reviewed against its requirements before design work started, by working
 concrete cases through it and recomputing its budgets. A second reading of the plan later added five cases on the
 frame protocol (P1 to P5), the protocol models found three more (X1 to X3), and a probe of the testbench found one
-weakness (W1), which a later bench run showed to be the input limit of the burst it was seen in. Every other
+weakness (W1), which a later bench run showed to be the input limit of the burst it was seen in. Draws of mutants
+other than sign-off's default one later showed a second weakness of the bench (W2). Every other
 finding was fixed in the plan or the specification before or while the RTL was written. The last column names the
 testbench run (``+test=NAME``) or the implementation run that covers it.
 
@@ -72,6 +73,10 @@ W1        A probe of the bench: when every pipeline holds a stub at the  minor  
           cycle.                                                                  holds sector 1 and sector 0 or 2 gives the sector 1 port 96
                                                                                   writes in 99 edges, and the bench requires 0.95. No RTL
                                                                                   change.
+W2        Mutants of other draws survive. Sign-off's default draw is     serious  Open. The bench needs runs of every link state and             ``mutants`` with ``--seed`` 1, 2,
+          caught 30 of 30 and 20 of 20, but seeds 1, 2 and 7 fail                 transition, frame numbers and timeouts in the upper bits,      3 and 7
+          (23 to 25 of 30, and 10 of 20 at seed 7). Most survivors lie            counters past bit 4, table reads from every pipeline, sparse
+          in rtl/link_input.sv.                                                   and empty frames and the round robin through its wrap.
 ========= ============================================================== ======== ============================================================== ==================================
 
 

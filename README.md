@@ -60,6 +60,19 @@ Open or thin in release 1.0:
   on a proof.
 - The DRC deck ran on 44 of the die's 216 windows, as signoff chooses them, not on the whole die.
 - The timing models carry no OCV derate, and every figure that rests on the memories is an estimate.
+- The bench is weaker than release 1.0's `mutants` result suggests. Sign-off's default draw catches 30 of 30 and
+  20 of 20, but other draws of `signoff run signoff/stub_router.toml --only mutants --seed N` on commit `f5ccba9`
+  fail. Most survivors lie in the link state machine and in frame arithmetic above the low bits, the rest in the
+  configuration path, the output buffers and the reorder ports. Until the bench is stronger this stays open
+  (review row W2).
+
+  | draw | all (bar 85%) | control (bar 70%) | verdict |
+  |---|---|---|---|
+  | default (r09) | 30 of 30 | 20 of 20 | pass |
+  | seed 1 | 25 of 30 (2 proved equivalent, 1 set aside) | 17 of 20 (2 proved equivalent) | fail |
+  | seed 2 | 23 of 30 (3 proved equivalent) | 17 of 20 (2 proved equivalent) | fail |
+  | seed 3 | 28 of 30 | 18 of 20 | pass |
+  | seed 7 | 25 of 30 (1 proved equivalent, 1 set aside) | 10 of 20 | fail |
 
 Release 1.0 is commit `66debe1`; the commits after it change only records and documents. To rebuild the hand-off,
 clone it beside the specification's limits, leave `build/` empty (or make it a link to an empty folder) and run
