@@ -159,6 +159,56 @@
     frame = frame_add(frame, 3);
   endtask
 
+  // every link sends stubs for one port as fast as it may, so both pipelines offer that port a stub in every
+  // cycle; the port's round robin takes the pipelines in turn, and each pipeline's links keep sending while
+  // the other's do
+  task automatic push_port_race(int port, int per_link, ref int frame);
+    if ((frame & 1) != (port & 1)) begin
+      push_light_frame(frame, 2, 2, 8'hFF, FATE_MUST);
+      frame = frame_add(frame, 1);
+    end
+    for (int i = 0; i < per_link; i++) begin
+      for (int l = 0; l < LINKS; l++) push_stub(l, new_stub(l, frame, rand_below(BINS), 1 << (port / 2), FATE_MUST), 0, 2, 700 + port);
+    end
+    push_markers(frame);
+    wait_frame_done(frame, 8000);
+    frame = frame_add(frame, 1);
+  endtask
+
+  function automatic void check_port_race(int port);
+    int first [2];
+    int last [2];
+    int count [2];
+    int overlap [2];
+    for (int k = 0; k < 2; k++) begin
+      first[k] = -1;
+      last[k] = -1;
+      count[k] = 0;
+      overlap[k] = 0;
+    end
+    foreach (stubs[id]) begin
+      int k;
+      if (stubs[id].tag != 700 + port || stubs[id].transfer_edge < 0) continue;
+      k = stubs[id].link / 4;
+      if (first[k] < 0 || stubs[id].transfer_edge < first[k]) first[k] = stubs[id].transfer_edge;
+      if (stubs[id].transfer_edge > last[k]) last[k] = stubs[id].transfer_edge;
+      count[k]++;
+    end
+    foreach (stubs[id]) begin
+      int k;
+      if (stubs[id].tag != 700 + port || stubs[id].transfer_edge < 0) continue;
+      k = stubs[id].link / 4;
+      if (stubs[id].transfer_edge >= first[1 - k] && stubs[id].transfer_edge <= last[1 - k]) overlap[k]++;
+    end
+    note($sformatf("port %0d race: rx0 to rx3 sent %0d stubs from edge %0d to %0d, rx4 to rx7 %0d from edge %0d to %0d",
+                   port, count[0], first[0], last[0], count[1], first[1], last[1]));
+    for (int k = 0; k < 2; k++) begin
+      if (overlap[k] * 3 < count[1 - k])
+        fail($sformatf("port %0d: pipeline %0d sent %0d stubs while pipeline %0d sent %0d; the round robin takes them in turn",
+                       port, k, overlap[k], 1 - k, count[1 - k]));
+    end
+  endfunction
+
   function automatic void set_ready(int mode);
     for (int p = 0; p < PORTS; p++) ready_mode[p] = mode;
   endfunction
@@ -272,6 +322,12 @@
       frame = frame_add(frame, 1);
     end
     wait_frame_done(frame_add(frame, -1), 20000);
+
+    // both pipelines at full rate on one port
+    for (int p = 0; p < PORTS; p++) begin
+      push_port_race(p, 40, frame);
+      check_port_race(p);
+    end
 
     // buffer entries held by two heads at once, over long runs
     for (int n = 0; n < 4; n++) begin
