@@ -52,14 +52,16 @@ module crossbar
     // the pointer moves past the winner's pipeline, so that the round robin
     // is one over pipelines whichever output carries the sector
     logic [OUTPUTS-1:0] winner_pipeline;
+    logic [OUTPUTS-1:0] winner_last;
 
     assign winner_pipeline = grant | (grant & {PIPELINES{2'b01}}) << 1;
+    assign winner_last = winner_pipeline & {PIPELINES{2'b10}};
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         priority_mask <= '1;
       end else if (request != '0) begin
-        priority_mask <= ~((winner_pipeline << 1) - 1'b1);
+        priority_mask <= ~((winner_last << 1) - 1'b1);
       end
     end
 
