@@ -42,8 +42,8 @@
 
   // a link skipped to e and in skip rejoins either at marker e - 1, which is dropped, or at marker e + 1,
   // which passes behind a substitute for e; a stale marker far below comes first
-  task automatic rejoin_link(int l, int e, bit pass, int not_before);
-    push_late_marker(l, frame_add(e, -2047), COUNT_ONE, not_before);
+  task automatic rejoin_link(int l, int e, bit pass);
+    push_marker(l, frame_add(e, -2047), COUNT_ONE, 0);
     if (pass) begin
       push_marker(l, frame_add(e, 1), COUNT_NONE, 0);
       link_substitutes[l]++;
@@ -90,7 +90,7 @@
     for (int l = 0; l < LINKS; l++) begin
       if (role[l] != ROLE_JUMP) begin
         link_substitutes[l]++;
-        rejoin_link(l, frame_add(window, 1), (l + round) & 1, 0);
+        rejoin_link(l, frame_add(window, 1), (l + round) & 1);
       end
     end
 
@@ -106,7 +106,8 @@
     check_links_exact();
   endtask
 
-  // jumps in run of 1 to 257 frames, each after a stale marker, with real frames behind each
+  // jumps in run of 1 to 257 frames, each after a stale marker and a stub of the new frame, with real frames
+  // behind each
   task automatic run_jumps(int top);
     int jumps [6];
     int e;
@@ -125,6 +126,10 @@
       expected_error |= ERROR_TIMEOUT | ERROR_PROTOCOL;
       for (int l = 0; l < LINKS; l++) begin
         push_marker(l, frame_add(e, (j % 2 == 0) ? -1 : -2000), COUNT_ONE, 0);
+
+        // a stub sent ahead of the new marker is of frame e
+        if (jumps[j] % 8 == 0) push_stub(l, new_stub(l, e, rand_below(BINS), MASK_SOME, FATE_MUST), 0, 2, 0);
+        else push_stub(l, new_stub(l, frame_add(e, jumps[j]), rand_below(BINS), MASK_SOME, FATE_DROP), 0, 2, 0);
         push_marker(l, frame_add(e, jumps[j]), COUNT_NONE, 0);
         link_substitutes[l] += jumps[j];
         push_link_frame(l, frame_add(e, jumps[j] + 1), 2, 0);
@@ -133,6 +138,45 @@
       wait_frame_done(frame_add(e, -1), 20 * jumps[j] + 2000);
     end
     note($sformatf("jumps done at frame %0d", e));
+    check_links_exact();
+  endtask
+
+  // links of `mask` are off at e = first + 2 with the others quiet at e = first, the oldest open frame; they
+  // are enabled and rejoin
+  task automatic enable_rejoin(int mask, int first, int flavour);
+    config_write(REG_LINK_EN, 255);
+    wait_queue_empty(0, 2000);
+    wait_edges(DISABLE_EDGES + 4);
+    for (int l = 0; l < LINKS; l++) begin
+      if (mask[l]) rejoin_link(l, frame_add(first, 2), (l + flavour) & 1);
+    end
+    for (int f = 0; f <= 4; f++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        bit skipped;
+        skipped = mask[l] && (f <= 2 || f == 3 && ((l + flavour) & 1) == 1);
+        if (!skipped) push_link_frame(l, frame_add(first, f), 2, 0);
+      end
+    end
+    wait_frame_done(frame_add(first, 4), 4000);
+  endtask
+
+  // all links but one are disabled in sync; the window opens at its report and the others supply markers
+  task automatic sync_disabled(int level, int top, int flavour);
+    int mask;
+    int window;
+    mask = ~(1 << level) & 255;
+    restart_links('h0820);
+    expected_error = ERROR_TIMEOUT;
+    config_write(REG_LINK_EN, 1 << level);
+    wait_queue_empty(0, 2000);
+    wait_edges(DISABLE_EDGES + 4);
+    push_marker(level, top, COUNT_ONE, 0);
+    window = frame_add(top, 1);
+    set_start_frame(window);
+    for (int f = 0; f < 4; f++) push_link_frame(level, frame_add(window, f), 2, 0);
+    wait_frame_done(frame_add(window, 3), 4000);
+    for (int l = 0; l < LINKS; l++) if (mask[l]) link_substitutes[l] += 6;
+    enable_rejoin(mask, frame_add(window, 4), flavour);
     check_links_exact();
   endtask
 
@@ -165,21 +209,7 @@
     wait_queues_empty(1000);
     for (int l = 0; l < LINKS; l++) if (mask[l]) link_substitutes[l] += 5;
 
-    // enabled again with the window at x + 3, a link rejoins from e = x + 5
-    config_write(REG_LINK_EN, 255);
-    wait_queue_empty(0, 2000);
-    wait_edges(DISABLE_EDGES + 4);
-    for (int l = 0; l < LINKS; l++) begin
-      if (mask[l]) rejoin_link(l, frame_add(x, 5), (l + flavour) & 1, 0);
-    end
-    for (int f = 3; f <= 7; f++) begin
-      for (int l = 0; l < LINKS; l++) begin
-        bit skipped;
-        skipped = mask[l] && (f <= 5 || f == 6 && ((l + flavour) & 1) == 1);
-        if (!skipped) push_link_frame(l, frame_add(x, f), 2, 0);
-      end
-    end
-    wait_frame_done(frame_add(x, 7), 4000);
+    enable_rejoin(mask, frame_add(x, 3), flavour);
   endtask
 
   // a timeout of 33 cycles: late markers within it, link 0 held by configuration far beyond it, and each
@@ -250,6 +280,8 @@
     resync_round(2, 'h0FE, 7);
     run_jumps('h03C);
     short_timeout('h7C0);
+    sync_disabled(0, 'h3F8, 0);
+    sync_disabled(1, 'hBF8, 1);
 
     // disable and enable from run and from skip, crossing frame 0
     restart_links('h0801);
