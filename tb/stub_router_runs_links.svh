@@ -269,6 +269,57 @@
     check_links_exact();
   endtask
 
+  // links 1 to 7 report top + 4 at one edge near the opening by timeout, link 0 reports top early. Counted
+  // before the opening, the reports move F to top + 5; otherwise F = top + 1 and the links are realigned to F,
+  // either from above F (a report that raced the opening, dropped) or from sync (the report passes in skip).
+  task automatic report_race(int top, int offset, inout int counted);
+    int timeout_value;
+    int window;
+    int ticket;
+    int lo [LINKS];
+    int hi [LINKS];
+    timeout_value = 128;
+    restart_links(timeout_value);
+    expected_error = ERROR_TIMEOUT;
+    push_marker(0, top, COUNT_ONE, 0);
+    for (int l = 1; l < LINKS; l++) push_late_marker(l, frame_add(top, 4), COUNT_FREE, latest_exit() + offset);
+    ticket = config_read(REG_WINDOW, CHECK_ANY, 0, 0);
+    rx_queue[0][rx_queue[0].size() - 1].not_before = latest_exit() + timeout_value + 40;
+    wait_ticket(ticket, 1000);
+    window = reply_data.exists(ticket) ? int'(reply_data[ticket]) : -1;
+    config_write(REG_TIMEOUT, 65535);
+    for (int l = 0; l < LINKS; l++) begin
+      lo[l] = 0;
+      hi[l] = 0;
+    end
+    if (window == frame_add(top, 5)) begin
+      counted++;
+      set_start_frame(window);
+      push_marker(0, window, COUNT_NONE, 0);
+      lo[0] = 4;
+      hi[0] = 4;
+      push_links_frame(window, 8'hFE, 2);
+      push_links_frame(frame_add(window, 1), 8'hFF, 2);
+      wait_frame_done(frame_add(window, 1), 2000);
+    end else begin
+      if (window != frame_add(top, 1)) fail($sformatf("window opened at %0d, expected %0d or %0d", window,
+                                                      frame_add(top, 1), frame_add(top, 5)));
+      set_start_frame(frame_add(top, 1));
+      for (int f = 1; f <= 6; f++) push_link_frame(0, frame_add(top, f), 2, 0);
+      for (int l = 1; l < LINKS; l++) begin
+        for (int i = 0; i < 2; i++) push_stub(l, new_stub(l, frame_add(top, 5), rand_below(BINS), MASK_SOME, FATE_MAY), 0, 2, 0);
+        push_marker(l, frame_add(top, 5), COUNT_NONE, 0);
+        push_link_frame(l, frame_add(top, 6), 2, 0);
+        lo[l] = 3;
+        hi[l] = 4;
+      end
+      wait_frame_done(frame_add(top, 6), 3000);
+    end
+    wait_queues_empty(1000);
+    wait_edges(20);
+    check_counters(lo, hi);
+  endtask
+
   task automatic run_link_states();
     power_up(4);
     plan_tables();
@@ -282,6 +333,12 @@
     short_timeout('h7C0);
     sync_disabled(0, 'h3F8, 0);
     sync_disabled(1, 'hBF8, 1);
+    begin
+      int counted;
+      counted = 0;
+      for (int offset = 124; offset <= 152; offset++) report_race('h5F0 + 16 * (offset % 4), offset, counted);
+      note($sformatf("reports near the opening: %0d of 29 counted", counted));
+    end
 
     // disable and enable from run and from skip, crossing frame 0
     restart_links('h0801);
