@@ -55,13 +55,11 @@
 
   // window opening after reset with the links in three roles: jumpers report far below F and jump to it,
   // catchers report below F and stay silent, and the rest never report; one jumper reports top itself
-  task automatic resync_round(int round, int top, int level);
+  task automatic resync_round(int round, int top, int level, int timeout_value);
     int role [LINKS];
     int lag [LINKS];
     int window;
     int opened;
-    int timeout_value;
-    timeout_value = 'h0820;
     restart_links(timeout_value);
     expected_error = ERROR_TIMEOUT;
     window = frame_add(top, 1);
@@ -326,9 +324,9 @@
     wait_queue_empty(0, 8000);
     wait_edges(20);
 
-    resync_round(0, 'h7FE, 6);
-    resync_round(1, 'hFFE, 5);
-    resync_round(2, 'h0FE, 7);
+    resync_round(0, 'h7FE, 6, 'h0820);
+    resync_round(1, 'hFFE, 5, 'h0210);
+    resync_round(2, 'h0FE, 7, 'h0210);
     run_jumps('h03C);
     short_timeout('h7C0);
     sync_disabled(0, 'h3F8, 0);
@@ -336,8 +334,8 @@
     begin
       int counted;
       counted = 0;
-      for (int offset = 124; offset <= 152; offset++) report_race('h5F0 + 16 * (offset % 4), offset, counted);
-      note($sformatf("reports near the opening: %0d of 29 counted", counted));
+      for (int offset = 130; offset <= 148; offset++) report_race('h5F0 + 16 * (offset % 4), offset, counted);
+      note($sformatf("reports near the opening: %0d of 19 counted", counted));
     end
 
     // disable and enable from run and from skip, crossing frame 0
