@@ -6,7 +6,8 @@ The plan of the stub router was reviewed against its requirements before design 
 concrete cases through it and recomputing its budgets. A second reading of the plan later added five cases on the
 frame protocol (P1 to P5), the protocol models found three more (X1 to X3), and a probe of the testbench found one
 weakness (W1), which a later bench run showed to be the input limit of the burst it was seen in. Draws of mutants
-other than sign-off's default one later showed a second weakness of the bench (W2). Every other
+other than sign-off's default one later showed a second weakness of the bench (W2), and one run of the stronger
+bench found a fault of the crossbar's round robin (W3), which was fixed in the RTL. Every other
 finding was fixed in the plan or the specification before or while the RTL was written. The last column names the
 testbench run (``+test=NAME``) or the implementation run that covers it.
 
@@ -77,6 +78,12 @@ W2        Mutants of other draws survive. Sign-off's default draw is     serious
           caught 30 of 30 and 20 of 20, but seeds 1, 2 and 7 fail                 transition, frame numbers and timeouts in the upper bits,      3 and 7
           (23 to 25 of 30, and 10 of 20 at seed 7). Most survivors lie            counters past bit 4, table reads from every pipeline, sparse
           in rtl/link_input.sv.                                                   and empty frames and the round robin through its wrap.
+W3        A run of the stronger bench, with every link sending stubs     serious  The pointer is set past the upper output of the winner's       ``full_bins`` (both pipelines at
+          for one port at full rate: on ports 0 to 3 the round robin              pipeline (commit ``79b0122``). Both halves then send their     full rate on each port), r10
+          gave pipeline 0 every contended cycle, so rx4 to rx7 sent 24            160 stubs over the same 284 edges on every port.
+          of their 160 stubs while rx0 to rx3 sent all 160. After a
+          grant on a pipeline's first output the pointer stopped one
+          output short of the next pipeline.
 ========= ============================================================== ======== ============================================================== ==================================
 
 

@@ -92,8 +92,8 @@ off), Yosys with read_slang, OpenROAD, Verilator, KLayout and the ASAP7 platform
 `$FLOW_HOME`. The protocol models need `rumur` (Debian package).
 
 The test command is `.ci/run`, which installs the Debian packages it uses and runs `make ci`: the bench, coverage
-and mutants on the RTL, the flow through global placement with its checks, and `signoff --early` on the placed
-database. It takes about 12 minutes with four threads.
+and mutants on the RTL, a second draw of mutants (`--seed 1`) beside them, the flow through global placement with
+its checks, and `signoff --early` on the placed database. It takes about 12 minutes with four threads.
 
 | command | what it does |
 |---|---|
@@ -107,6 +107,31 @@ database. It takes about 12 minutes with four threads.
 | `make signoff-eco` | `make eco`, then `signoff run signoff/stub_router_eco.toml` on its database and GDS |
 
 Every stage is redone when the content of its inputs changes. `build/` can be a link to a cache folder.
+
+### Testbench
+
+The bench (`tb/`) is a self-checking class that drives every pin at the falling edge and judges each transfer on
+tx against its scoreboard and the reference model (`model/stub_router_model.sv`): every stub's global word, port and
+bin, the bin order and trailer of every readout, every reply, and `err` in every cycle in which its causes are
+known. Registers and counters are read back through rx0 and tx0 and compared with their exact values wherever the
+specification fixes them. It has twelve runs, named by `+test=NAME`.
+
+| run | behaviour |
+|---|---|
+| `workload` | one stub per link every five cycles over eight frames across the wrap of the frame number, a fifth of them in an overlap; the link rate and drops, and the activity for power |
+| `sector_order` | the same with each crossing sent in azimuth order |
+| `burst` | 128 stubs of one frame for port 0 at the links' top rate; the port's write rate |
+| `latency` | one stub in an otherwise empty frame; pin to reorder buffer in cycles |
+| `backpressure` | random, toggling and bursty `txN_ready`, `tx0_ready` held low in a readout and behind replies |
+| `reset` | skewed links cut by a reset inside a packet, then a reset after which rx7 stays silent |
+| `reset_min` | one-edge resets at power-up, in mid-traffic and twice in a row |
+| `silent_link` | a link silent for eight frames, a skipped and a repeated marker, a skip of exactly eight frames |
+| `disable` | a silent link disabled and `err` cleared, a busy link disabled in a burst and enabled again, a link disabled before the window opens |
+| `config` | registers, boundaries at their extremes, packet and protocol errors and writes during traffic; then table reads from all four tables alternating between the pipelines and during traffic, rx0 stubs of all 64 modules between packets, every opcode, the frame timeout with each single bit, read-only and unknown addresses, stubs in no sector, and every counter read back in a crossed order |
+| `full_bins` | overfull bins; then sparse frames over every pair of bins and empty frames on every port, full-bin drops of 16 to 272 in one frame, both pipelines at full rate on each port in turn, one buffer entry at two heads, every order of frame completion, reorder buffers read after long idle periods, and a reset with full queues |
+| `link_states` | every link state and transition on every link: the window opened by timeout at frames 0x7FF, 0xFFF and 0x0FF with links that jump, catch up or never report, marker jumps of 1 to 257 frames, frame timeouts of 33 and 2,049 cycles, disable and enable from sync, run and skip, and reports racing the opening of the window |
+
+All twelve runs take 1.4 s together in Verilator (`signoff --only bench` on commit `6850e9f`).
 
 ### Hand-off views
 
