@@ -218,9 +218,18 @@ model:
 	$(MAKE) -f model/murphi/Makefile model
 
 # continuous integration: bench, coverage and mutants on the RTL, the flow through global placement with its checks,
-# and signoff's early judgement of the placed database
+# and signoff's early judgement of the placed database. A second draw of mutants (seed 1) runs beside the rest,
+# because the default draw alone once hid a weak bench.
 .PHONY: ci ci-signoff
-ci: ci-signoff ci-flow early
+ci:
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run signoff/stub_router.toml --only mutants --seed 1 -j 4 --out build/signoff/ci_seed1 \
+	  >build/signoff/ci_seed1.log 2>&1 & draw=$$!; \
+	$(MAKE) --no-print-directory ci-signoff ci-flow early || status=1; \
+	wait $$draw || status=1; \
+	cat build/signoff/ci_seed1.log; \
+	exit $$status
 
 ci-signoff:
 	signoff run signoff/stub_router.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci

@@ -1,0 +1,106 @@
+======================================
+Mutant draws of the stronger testbench
+======================================
+
+Release 1.0 passed ``mutants`` on the draw that sign-off makes by default, 30 of 30 and 20 of 20. Other draws,
+made with ``signoff run signoff/stub_router.toml --only mutants --seed N`` on commit ``f5ccba9``, failed at seeds
+1, 2 and 7. Most survivors lay in the link state machine and in frame arithmetic above the low bits, the rest in the
+configuration path, the output buffers and the reorder ports.
+
+The bench change
+================
+
+The bench gained a twelfth run and two longer ones, written from the specification as behaviours with exact
+results (see the README's Testbench section):
+
+- ``link_states`` takes every link through every state and transition, with frame numbers in the upper bits and
+  across the wrap, marker jumps of up to 257 frames and timeouts of 33 and 2,049 cycles. Substitute and dropped
+  counters and ``err`` are compared with exact values after each phase.
+- ``config`` adds table reads from every table alternating between the pipelines, rx0 stubs of all 64 modules,
+  every opcode, the timeout with each single bit, and every counter read back in a crossed order.
+- ``full_bins`` adds sparse and empty frames on every port, full-bin drops of 16 to 272 in one frame, both
+  pipelines at full rate on each port, buffer entries at two heads, and a reset with full queues.
+
+The run of both pipelines at full rate on one port failed on the frozen RTL. On ports 0 to 3 rx0 to rx3 sent all
+160 of their stubs between edges 7,109 and 7,263 while rx4 to rx7 sent 24, because the round-robin pointer stopped
+one output short after a grant on a pipeline's first output::
+
+    [7572] port 0 race: rx0 to rx3 sent 160 stubs from edge 7109 to 7263, rx4 to rx7 160 from edge 7109 to 7417
+    ERROR at edge 7572: port 0: pipeline 1 sent 24 stubs while pipeline 0 sent 160; the round robin takes them in turn
+
+Commit ``79b0122`` fixed the pointer (review row W3). With the fix both halves send 160 stubs over the same 284
+edges on every port. The twelve runs take 1.4 s together.
+
+The draws
+=========
+
+Each draw is one ``signoff run signoff/stub_router.toml --only bench,coverage,mutants`` on commit ``6850e9f``,
+with its own ``--out``. Bench and coverage passed in every one (100% of lines and branches).
+
+=============== ============================================ ====================================== =======
+draw            all (bar 85%)                                control (bar 70%)                      verdict
+=============== ============================================ ====================================== =======
+default         29 of 30 (1 proved equivalent)               20 of 20 (1 proved equivalent)         pass
+seed 1          28 of 30 (2 proved equivalent, 1 set aside)  20 of 20 (2 proved equivalent)         pass
+seed 2          28 of 30 (3 proved equivalent)               17 of 20 (1 proved equivalent)         pass
+seed 3          29 of 30                                     20 of 20                               pass
+seed 7          26 of 30 (1 proved equivalent, 1 set aside)  19 of 20                               pass
+=============== ============================================ ====================================== =======
+
+Before the change the same draws gave 30 of 30 and 20 of 20 (default), 25 and 17 (seed 1), 23 and 17 (seed 2),
+28 and 18 (seed 3), and 25 and 10 (seed 7).
+
+Survivors
+=========
+
+No survivor is proved equivalent. Each stays listed as a weakness of the bench, with the reason why no run that
+follows the specification can see it. Where the reason rests on reading the RTL and not on a proof, it says so.
+
+======== ======================================================== ==========================================================
+draw     mutant                                                   reason
+======== ======================================================== ==========================================================
+default  24: ``reference_clear`` of entry 4 ignores sector 1's    Entry 4 of pipeline 1 is never freed once sector 1 held
+         head leaving (output buffer, pipeline 1)                 it, which leaves 15 usable entries. An item is lost only
+                                                                  when 16 entries are held at once. No run held more than
+                                                                  13 (a debug probe on every run, not part of the bench),
+                                                                  because the round robin grants a waiting head within
+                                                                  three cycles and the credit loop keeps about three
+                                                                  entries in flight. Not proved unreachable.
+seed 1   9: the table macro's enable stuck at 1 (table 3)         The table data register loads only after a stub or table
+seed 2   20: the same for both tables of pipeline 1               read, whose enable is high anyway. A load after a marker
+                                                                  holds a real entry instead of an old one, but a marker's
+                                                                  stub bits are never sent.
+seed 1   11: reorder buffer write enable stuck at 1 (port 4)      The address and data registers load only on a real write,
+seed 2   109: the same (port 1)                                   so the stuck enable rewrites the last word in its own
+                                                                  place. Every readout reads places written in that frame
+                                                                  after the rewrite. Mutant 11 also writes in shift mode,
+                                                                  which the bench does not drive.
+seed 2   6: ``same_entry`` of sectors 1 and 0 ignores head 0's    When both heads leave one entry in a cycle, the lower
+         valid bit (output buffer, pipeline 0)                    sector's rule already keeps sector 1 from freeing it, and
+                                                                  ``reference`` still holds sector 0's bit.
+seed 2   96: the frame timer expires without a fresh window       The same substitute or catch-up happens one cycle earlier
+         relation (rx3)                                           when the window moves or a disable starts, with the same
+                                                                  counts and no error.
+seed 2   98: a port's round-robin pointer also moves in idle      After an idle cycle the lowest output wins first. The
+         cycles (port 5)                                          loser keeps requesting and wins the next cycle, so only
+                                                                  the order of two stubs within a bin can change, which the
+                                                                  specification leaves free.
+seed 3   23: the marker bit of entry 14 stuck at 0 (output        Entry 14 is used only with 15 entries held at once, and no
+         buffer, pipeline 0)                                      run held more than 13 (as for the default draw's 24).
+seed 7   15: a link behind the window offers its candidate        A catch-up happens only while e lies below F, and the merge
+         during a catch-up (rx5)                                  never takes a candidate of a link below the window.
+seed 7   17: a link realigned at the opening of the window goes   The link is off for one cycle and then moves to skip with
+         to off (rx1)                                             the same e, so only its timer starts a cycle later. The
+                                                                  specification does not fix the opening to the cycle.
+seed 7   21: a counter reply is loaded one cycle early            The reply is loaded again in the next cycle before tx0 can
+                                                                  take it, because tx0's reply ready is low in the cycle
+                                                                  after a reply is queued. Only the reply's latency changes,
+                                                                  which the specification does not fix.
+seed 7   25: ``state_timed`` stuck at 1 (rx6)                     It changes only sync and off. In sync the timer cannot run
+                                                                  before the window opens; in off the supplied marker is
+                                                                  taken at once or held, so only the timer count shifts by a
+                                                                  cycle or two, with no error.
+seed 7   95: a stub in no sector is written into the output       Its entry keeps no reference and stays free, no queue takes
+         buffer (pipeline 0)                                      it, credits are returned through the no-sector path, and
+                                                                  the next item overwrites it.
+======== ======================================================== ==========================================================
