@@ -40,6 +40,73 @@
     config_write(REG_TIMEOUT, timeout_value);
   endtask
 
+  // a stale marker and a stub of the wrong frame on one link alone each set the protocol cause
+  task automatic protocol_alone(int top);
+    int e;
+    restart_links('h0801);
+    for (int l = 0; l < LINKS; l++) push_marker(l, top, COUNT_ONE, 0);
+    e = frame_add(top, 1);
+    set_start_frame(e);
+    push_links_frame(e, 8'hFF, 2);
+    wait_frame_done(e, 4000);
+    e = frame_add(e, 1);
+    for (int l = 0; l < LINKS; l++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        if (kind == 0) push_marker(l, frame_add(e, -1 - 64 * l), COUNT_ONE, 0);
+        else push_stub(l, new_stub(l, frame_add(e, 1 + l % 7), rand_below(BINS), MASK_SOME, FATE_DROP), 0, 2, 0);
+        wait_queue_empty(l, 500);
+        wait_edges(20);
+        expected_error = ERROR_PROTOCOL;
+        expect_register(REG_ERROR, ERROR_PROTOCOL);
+        config_write(REG_ERROR, ERROR_PROTOCOL);
+        expected_error = 0;
+        expect_register(REG_ERROR, 0);
+      end
+
+      // the frame waits for the marker of the link that erred
+      push_links_frame(e, 8'hFF & ~(1 << l), 2);
+      wait_edges(80);
+      if (frame_done(e)) fail($sformatf("frame %0d was read out before rx%0d closed it", e, l));
+      push_link_frame(l, e, 2, 0);
+      wait_frame_done(e, 4000);
+      e = frame_add(e, 1);
+    end
+    check_links_exact();
+  endtask
+
+  // each link sends its marker for F at every edge around the expiry of its timer; whether the marker or the
+  // substitute closes F, the link runs on and its next frame is delivered
+  task automatic expiry_race(int top);
+    int f;
+    int late [LINKS];
+    int substitute_hi [LINKS];
+    restart_links(33);
+    for (int l = 0; l < LINKS; l++) begin
+      push_marker(l, top, COUNT_ONE, 0);
+      late[l] = 0;
+    end
+    f = frame_add(top, 1);
+    set_start_frame(f);
+    push_links_frame(f, 8'hFF, 1);
+    f = frame_add(f, 1);
+    expected_error = ERROR_TIMEOUT;
+    for (int l = 0; l < LINKS; l++) begin
+      for (int delay = 24; delay <= 50; delay++) begin
+        wait_frame_done(frame_add(f, -1), 2000);
+        push_links_frame(f, ~(1 << l) & 255, 1);
+        push_late_marker(l, f, COUNT_FREE, edge_count + delay);
+        push_links_frame(frame_add(f, 1), 8'hFF, 1);
+        late[l]++;
+        f = frame_add(f, 2);
+      end
+    end
+    wait_frame_done(frame_add(f, -1), 2000);
+    wait_queues_empty(4000);
+    wait_edges(20);
+    for (int l = 0; l < LINKS; l++) substitute_hi[l] = link_substitutes[l] + late[l];
+    check_counters(link_substitutes, substitute_hi);
+  endtask
+
   // a link skipped to e and in skip rejoins either at marker e - 1, which is dropped, or at marker e + 1,
   // which passes behind a substitute for e; a stale marker far below comes first
   task automatic rejoin_link(int l, int e, bit pass);
@@ -82,6 +149,14 @@
     end
     note($sformatf("resync round %0d: window %0d, roles %0d %0d %0d %0d %0d %0d %0d %0d", round, window, role[0],
                    role[1], role[2], role[3], role[4], role[5], role[6], role[7]));
+
+    // between the catch-up and the timeout at F a catcher has no substitute yet and a link in sync has one
+    while (edge_count < latest_exit() + 5 * timeout_value / 2) step();
+    for (int l = 0; l < LINKS; l++) begin
+      int t;
+      if (role[l] == ROLE_CATCH) t = config_read(REG_SUBSTITUTE + l, CHECK_EXACT, 0, 0);
+      if (role[l] == ROLE_SYNC) t = config_read(REG_SUBSTITUTE + l, CHECK_EXACT, 1, 1);
+    end
 
     // catchers reach F on their timer and time out there, the links in sync time out at F
     wait_frame_done(window, 4 * timeout_value + 2000);
@@ -328,6 +403,8 @@
     resync_round(1, 'hFFE, 5, 'h0210);
     resync_round(2, 'h0FE, 7, 'h0210);
     run_jumps('h03C);
+    protocol_alone('h2A0);
+    expiry_race('hB00);
     short_timeout('h7C0);
     sync_disabled(0, 'h3F8, 0);
     sync_disabled(1, 'hBF8, 1);

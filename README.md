@@ -129,7 +129,7 @@ specification fixes them. It has twelve runs, named by `+test=NAME`.
 | `disable` | a silent link disabled and `err` cleared, a busy link disabled in a burst and enabled again, a link disabled before the window opens |
 | `config` | registers, boundaries at their extremes, packet and protocol errors and writes during traffic; then table reads from all four tables alternating between the pipelines and during traffic, rx0 stubs of all 64 modules between packets, every opcode, the frame timeout with each single bit, read-only and unknown addresses, stubs in no sector, and every counter read back in a crossed order |
 | `full_bins` | overfull bins; then sparse frames over every pair of bins and empty frames on every port, full-bin drops of 16 to 272 in one frame, both pipelines at full rate on each port in turn, one buffer entry at two heads, every order of frame completion, reorder buffers read after long idle periods, and a reset with full queues |
-| `link_states` | every link state and transition on every link: the window opened by timeout at frames 0x7FF, 0xFFF and 0x0FF with links that jump, catch up or never report, marker jumps of 1 to 257 frames, frame timeouts of 33 and 2,049 cycles, disable and enable from sync, run and skip, and reports racing the opening of the window |
+| `link_states` | every link state and transition on every link: the window opened by timeout at frames 0x7FF, 0xFFF and 0x0FF with links that jump, catch up or never report, marker jumps of 1 to 257 frames, frame timeouts of 33 and 2,049 cycles, disable and enable from sync, run and skip, a stale marker and a stub of the wrong frame on each link alone, markers racing the expiry of the timer, and reports racing the opening of the window |
 
 All twelve runs take 1.4 s together in Verilator (`signoff --only bench` on commit `6850e9f`).
 
