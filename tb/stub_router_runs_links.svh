@@ -402,6 +402,9 @@
     resync_round(0, 'h7FE, 6, 'h0820);
     resync_round(1, 'hFFE, 5, 'h0210);
     resync_round(2, 'h0FE, 7, 'h0210);
+
+    // the window opens at frame 0, the value that it reads before it opens
+    resync_round(3, 'hFFF, 3, 'h0210);
     run_jumps('h03C);
     protocol_alone('h2A0);
     expiry_race('hB00);
