@@ -74,10 +74,12 @@ W1        A probe of the bench: when every pipeline holds a stub at the  minor  
           cycle.                                                                  holds sector 1 and sector 0 or 2 gives the sector 1 port 96
                                                                                   writes in 99 edges, and the bench requires 0.95. No RTL
                                                                                   change.
-W2        Mutants of other draws survive. Sign-off's default draw is     serious  Open. The bench needs runs of every link state and             ``mutants`` with ``--seed`` 1, 2,
-          caught 30 of 30 and 20 of 20, but seeds 1, 2 and 7 fail                 transition, frame numbers and timeouts in the upper bits,      3 and 7
-          (23 to 25 of 30, and 10 of 20 at seed 7). Most survivors lie            counters past bit 4, table reads from every pipeline, sparse
-          in rtl/link_input.sv.                                                   and empty frames and the round robin through its wrap.
+W2        Mutants of other draws survive. Sign-off's default draw is     serious  Runs written from the specification: every link state and      ``mutants`` at the default draw
+          caught 30 of 30 and 20 of 20, but seeds 1, 2 and 7 fail                 transition on every link, frame numbers and timeouts in the    and seeds 1, 2, 3, 7, 19, 31 and
+          (23 to 25 of 30, and 10 of 20 at seed 7). Most survivors lie            upper bits, exact counters, every table, module and opcode,    53; CI runs seed 1
+          in rtl/link_input.sv.                                                   sparse and empty frames, and both pipelines at full rate on
+                                                                                  each port. Every survivor that remains is listed with the
+                                                                                  reason no run can see it, none proved.
 W3        A run of the stronger bench, with every link sending stubs     serious  The pointer is set past the upper output of the winner's       ``full_bins`` (both pipelines at
           for one port at full rate: on ports 0 to 3 the round robin              pipeline (commit ``79b0122``). Both halves then send their     full rate on each port), r10
           gave pipeline 0 every contended cycle, so rx4 to rx7 sent 24            160 stubs over the same 284 edges on every port.

@@ -29,13 +29,13 @@ one output short after a grant on a pipeline's first output::
     ERROR at edge 7572: port 0: pipeline 1 sent 24 stubs while pipeline 0 sent 160; the round robin takes them in turn
 
 Commit ``79b0122`` fixed the pointer (review row W3). With the fix both halves send 160 stubs over the same 284
-edges on every port. The twelve runs take 1.4 s together.
+edges on every port. The twelve runs took 1.4 s together at this point.
 
 The draws
 =========
 
-Each draw is one ``signoff run signoff/stub_router.toml --only bench,coverage,mutants`` on commit ``6850e9f``,
-with its own ``--out``. Bench and coverage passed in every one (100% of lines and branches).
+Each draw is one ``signoff run signoff/stub_router.toml --only bench,coverage,mutants`` with its own ``--out``.
+Bench and coverage passed in every one (100% of lines and branches). On commit ``6850e9f``:
 
 =============== ============================================ ====================================== =======
 draw            all (bar 85%)                                control (bar 70%)                      verdict
@@ -50,25 +50,71 @@ seed 7          26 of 30 (1 proved equivalent, 1 set aside)  19 of 20           
 Before the change the same draws gave 30 of 30 and 20 of 20 (default), 25 and 17 (seed 1), 23 and 17 (seed 2),
 28 and 18 (seed 3), and 25 and 10 (seed 7).
 
+Held-out draws
+==============
+
+Seeds 19, 31 and 53 had not been run by anyone. They were chosen before any of them ran, and each was run once on
+``6850e9f``, after the five draws above. The results as they came out:
+
+=============== ============================================ ====================================== =======
+draw            all (bar 85%)                                control (bar 70%)                      verdict
+=============== ============================================ ====================================== =======
+seed 19         29 of 30 (3 proved equivalent)               19 of 20 (1 proved equivalent)         pass
+seed 31         27 of 30 (4 proved equivalent)               17 of 20                               pass
+seed 53         26 of 30 (1 proved equivalent)               18 of 20 (1 proved equivalent)         pass
+=============== ============================================ ====================================== =======
+
+Four of their survivors showed behaviours that no run checked: a protocol error on one link while no other link
+has one, a frame that waits for the marker of the link that erred, the catch-up of a link below F before its
+timeout at F, and a marker that reaches its link in the cycle in which the timer expires. Commit ``6b25fd4`` added
+them to ``link_states``. The eight draws were run again on it, and a survivor of seed 53 (mutant 106) then showed
+that no run opened the window at frame 0, the value that the window register reads before it opens. Commit
+``f5b9e23`` added that opening, and ``link_states`` then took 54 us of simulated time and 0.9 s (2.3 s for all twelve runs). The eight draws
+were run once more on ``f5b9e23``. Seeds 19, 31 and 53 are no longer held out from the first of these runs on.
+
+=============== ============================================ ====================================== =======
+draw            all (bar 85%)                                control (bar 70%)                      verdict
+=============== ============================================ ====================================== =======
+default         29 of 30 (1 proved equivalent)               20 of 20 (1 proved equivalent)         pass
+seed 1          28 of 30 (2 proved equivalent, 1 set aside)  20 of 20 (2 proved equivalent)         pass
+seed 2          28 of 30 (3 proved equivalent)               17 of 20 (1 proved equivalent)         pass
+seed 3          29 of 30                                     20 of 20                               pass
+seed 7          26 of 30 (1 proved equivalent, 1 set aside)  19 of 20                               pass
+seed 19         29 of 30 (3 proved equivalent)               20 of 20 (1 proved equivalent)         pass
+seed 31         27 of 30 (4 proved equivalent)               17 of 20                               pass
+seed 53         28 of 30 (1 proved equivalent)               20 of 20 (1 proved equivalent)         pass
+=============== ============================================ ====================================== =======
+
+On ``6b25fd4`` every draw gave the same, except seed 53 with 19 of 20 in control.
+
 Survivors
 =========
 
-No survivor is proved equivalent. Each stays listed as a weakness of the bench, with the reason why no run that
-follows the specification can see it. Where the reason rests on reading the RTL and not on a proof, it says so.
+No survivor of ``f5b9e23`` is proved equivalent. Each stays listed as a weakness of the bench, with the reason why
+no run that follows the specification can see it. The reasons rest on reading the RTL, not on a proof.
+
+Three survivors take one entry of an output buffer out of use (default 24, seed 19 mutant 3, seed 53 mutant 25),
+and one changes an entry that only a full buffer uses (seed 3 mutant 23). An item is lost only when all 16
+entries are held at once, and no run held more than 13. That figure comes from a debug probe on the output buffers
+in every run, which is not part of the bench. The round robin grants a waiting head within three cycles, and the
+credit loop keeps about three items in flight, so 16 held entries may not be reachable at all. This is not proved.
 
 ======== ======================================================== ==========================================================
 draw     mutant                                                   reason
 ======== ======================================================== ==========================================================
 default  24: ``reference_clear`` of entry 4 ignores sector 1's    Entry 4 of pipeline 1 is never freed once sector 1 held
-         head leaving (output buffer, pipeline 1)                 it, which leaves 15 usable entries. An item is lost only
-                                                                  when 16 entries are held at once. No run held more than
-                                                                  13 (a debug probe on every run, not part of the bench),
-                                                                  because the round robin grants a waiting head within
-                                                                  three cycles and the credit loop keeps about three
-                                                                  entries in flight. Not proved unreachable.
+         head leaving (output buffer, pipeline 1)                 it, which leaves 15 usable entries (see above).
+seed 19  3: entry 9 never counts as free (pipeline 0)             15 usable entries (see above).
+seed 53  25: entry 0 is written with every item (pipeline 0)      An item in entry 0 is granted in the cycle after its
+                                                                  write whenever entry 0 was free, so its copy is read
+                                                                  before the next item lands. From then on entry 0 holds
+                                                                  the latest item's reference and is never free again,
+                                                                  which leaves 15 usable entries (see above).
+seed 3   23: the marker bit of entry 14 stuck at 0 (output        Entry 14 is used only with 15 entries held at once.
+         buffer, pipeline 0)
 seed 1   9: the table macro's enable stuck at 1 (table 3)         The table data register loads only after a stub or table
 seed 2   20: the same for both tables of pipeline 1               read, whose enable is high anyway. A load after a marker
-                                                                  holds a real entry instead of an old one, but a marker's
+seed 31  9: the same (table 1)                                    holds a real entry instead of an old one, but a marker's
                                                                   stub bits are never sent.
 seed 1   11: reorder buffer write enable stuck at 1 (port 4)      The address and data registers load only on a real write,
 seed 2   109: the same (port 1)                                   so the stuck enable rewrites the last word in its own
@@ -85,8 +131,6 @@ seed 2   98: a port's round-robin pointer also moves in idle      After an idle 
          cycles (port 5)                                          loser keeps requesting and wins the next cycle, so only
                                                                   the order of two stubs within a bin can change, which the
                                                                   specification leaves free.
-seed 3   23: the marker bit of entry 14 stuck at 0 (output        Entry 14 is used only with 15 entries held at once, and no
-         buffer, pipeline 0)                                      run held more than 13 (as for the default draw's 24).
 seed 7   15: a link behind the window offers its candidate        A catch-up happens only while e lies below F, and the merge
          during a catch-up (rx5)                                  never takes a candidate of a link below the window.
 seed 7   17: a link realigned at the opening of the window goes   The link is off for one cycle and then moves to skip with
@@ -97,10 +141,21 @@ seed 7   21: a counter reply is loaded one cycle early            The reply is l
                                                                   after a reply is queued. Only the reply's latency changes,
                                                                   which the specification does not fix.
 seed 7   25: ``state_timed`` stuck at 1 (rx6)                     It changes only sync and off. In sync the timer cannot run
-                                                                  before the window opens; in off the supplied marker is
-                                                                  taken at once or held, so only the timer count shifts by a
-                                                                  cycle or two, with no error.
+seed 31  1: the same (rx3)                                        before the window opens; in off the supplied marker is
+seed 53  13: the same in the timer's enable alone (rx7)           taken at once or held, and a held item stops the timer, so
+                                                                  only the timer count shifts by a cycle or two, with no
+                                                                  error.
 seed 7   95: a stub in no sector is written into the output       Its entry keeps no reference and stays free, no queue takes
          buffer (pipeline 0)                                      it, credits are returned through the no-sector path, and
                                                                   the next item overwrites it.
+seed 31  12: the skid count takes a word that the sender holds    ``rx5_ready`` stays low one cycle longer after the sender
+         while ready is low (rx5)                                 was held, so only the rate at which a held link resumes
+                                                                  changes. The specification fixes no rate above one stub
+                                                                  every two cycles, which never holds a link.
+seed 31  90: ``timer_reached`` stuck at 0 (rx1)                   The timer still expires through the compare of the next
+seed 31  92: the same (rx4)                                       count, one cycle after an item stops being held, so only
+                                                                  the expiry moves by a cycle.
+seed 31  108: the settling count after a register write has its   The settling phase ends up to two cycles later. A register
+         bit 1 inverted (configuration decoder)                   write has 16 cycles to take effect, and the next packet's
+                                                                  latency is not fixed.
 ======== ======================================================== ==========================================================

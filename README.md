@@ -17,6 +17,24 @@ buffers (B0 to B5), the output buffers and crossbar (purple) in the middle, fram
 Clock-tree and delay cells are grey. The data flow runs east to the tables and folds back west to the transmit
 pins. The full picture with its legend is `runs/pictures/r08_units.png`.
 
+## Release 1.0.1
+
+Release 1.0.1 is release 1.0 (commit `66debe1`) with one RTL fix and a stronger testbench.
+
+- RTL: commit `79b0122` sets a port's round-robin pointer past the upper output of the winner's pipeline. The
+  bench's run `full_bins`, with every link sending stubs for one port at full rate, found on the frozen RTL that
+  rx4 to rx7 sent 24 of their 160 stubs while rx0 to rx3 sent all 160 on ports 0 to 3. With the fix both halves
+  send their 160 stubs over the same 284 edges on every port (review row W3).
+- Testbench: a twelfth run, `link_states`, and longer `config` and `full_bins` runs (see Testbench). Every draw
+  of mutants that was run meets both bars, the default draw and seeds 1, 2, 3 and 7 as well as seeds 19, 31 and
+  53, which were held out until their first run (`runs/mutant_draws.rst`, review row W2).
+- CI runs a second draw of mutants (seed 1) beside the default one.
+
+Because the RTL changed, the block was built again and its figures, views and `runs/signoff.csv` come from the
+record run r10 (`runs/r10_record.rst`). The release run of 1.0.1, one `make signoff RELEASE=1` from a clean clone
+of its release commit, has not been made yet. Until it gives SIGNOFF PASS on both configurations, release 1.0
+below stays the signed-off hand-off, with the open items that it lists.
+
 ## Release 1.0
 
 **Release 1.0 is signed off by run r09** (`runs/r09_release.rst`): one `make signoff RELEASE=1 THREADS=8` from a
@@ -60,11 +78,11 @@ Open or thin in release 1.0:
   on a proof.
 - The DRC deck ran on 44 of the die's 216 windows, as signoff chooses them, not on the whole die.
 - The timing models carry no OCV derate, and every figure that rests on the memories is an estimate.
-- The bench is weaker than release 1.0's `mutants` result suggests. Sign-off's default draw catches 30 of 30 and
-  20 of 20, but other draws of `signoff run signoff/stub_router.toml --only mutants --seed N` on commit `f5ccba9`
-  fail. Most survivors lie in the link state machine and in frame arithmetic above the low bits, the rest in the
-  configuration path, the output buffers and the reorder ports. Until the bench is stronger this stays open
-  (review row W2).
+- The bench of release 1.0 is weaker than its `mutants` result suggests. Sign-off's default draw catches 30 of 30
+  and 20 of 20, but other draws of `signoff run signoff/stub_router.toml --only mutants --seed N` on commit
+  `f5ccba9` fail. Most survivors lie in the link state machine and in frame arithmetic above the low bits, the rest
+  in the configuration path, the output buffers and the reorder ports (review row W2). Release 1.0.1's bench
+  answers this.
 
   | draw | all (bar 85%) | control (bar 70%) | verdict |
   |---|---|---|---|
@@ -73,6 +91,9 @@ Open or thin in release 1.0:
   | seed 2 | 23 of 30 (3 proved equivalent) | 17 of 20 (2 proved equivalent) | fail |
   | seed 3 | 28 of 30 | 18 of 20 | pass |
   | seed 7 | 25 of 30 (1 proved equivalent, 1 set aside) | 10 of 20 | fail |
+- The crossbar of release 1.0 does not take the pipelines in turn on ports 0 to 3: pipeline 0 wins every cycle in
+  which both offer a stub for the port, so the links of pipeline 1 wait while pipeline 0 has stubs for that port.
+  No stub is lost and the port still writes one stub per cycle. Release 1.0.1 fixes it (review row W3).
 
 Release 1.0 is commit `66debe1`; the commits after it change only records and documents. To rebuild the hand-off,
 clone it beside the specification's limits, leave `build/` empty (or make it a link to an empty folder) and run
@@ -131,7 +152,7 @@ specification fixes them. It has twelve runs, named by `+test=NAME`.
 | `full_bins` | overfull bins; then sparse frames over every pair of bins and empty frames on every port, full-bin drops of 16 to 272 in one frame, both pipelines at full rate on each port in turn, one buffer entry at two heads, every order of frame completion, reorder buffers read after long idle periods, and a reset with full queues |
 | `link_states` | every link state and transition on every link: the window opened by timeout at frames 0x7FF, 0xFFF and 0x0FF with links that jump, catch up or never report, marker jumps of 1 to 257 frames, frame timeouts of 33 and 2,049 cycles, disable and enable from sync, run and skip, a stale marker and a stub of the wrong frame on each link alone, markers racing the expiry of the timer, and reports racing the opening of the window |
 
-All twelve runs take 1.4 s together in Verilator (`signoff --only bench` on commit `6850e9f`).
+All twelve runs take 2.3 s together in Verilator (`signoff --only bench` on commit `f5b9e23`).
 
 ### Hand-off views
 
