@@ -15,7 +15,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 set core_width [expr {sqrt($cell_area / $core_utilization / $aspect_ratio)}]
-set die_width [expr {0.54 * round(($core_width + 2 * $core_margin) / 0.54)}]
+
+# of the two die widths on the 0.54 um grid around it, take the one whose core comes nearest the utilization;
+# rounding the width alone can miss it by half a point, because the height follows the die and not the core
+set grid_steps [expr {($core_width + 2 * $core_margin) / 0.54}]
+set die_width 0.0
+foreach width [list [expr {0.54 * floor($grid_steps)}] [expr {0.54 * ceil($grid_steps)}]] {
+  set core_area [expr {($width - 2 * $core_margin) * ($aspect_ratio * $width - 2 * $core_margin)}]
+  set miss [expr {abs($cell_area / $core_area - $core_utilization)}]
+  if {$die_width == 0.0 || $miss < $best_miss} {
+    set die_width $width
+    set best_miss $miss
+  }
+}
 set die_height [expr {$aspect_ratio * $die_width}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
