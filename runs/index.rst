@@ -27,6 +27,8 @@ r08c  527d57f on r08's route, closed    route          +15.0      0.0       +5.8
 r08c  527d57f on r08's route, recovered ECO            +10.0      0.0       +5.2      0          not run   7,651
 r09   release run, closed block         route          +15.0      0.0       +5.8      0          0         7,651
 r09   release run, after recovery       ECO            +10.0      0.0       +5.2      0          0         7,651
+r10   79b0122, closed block             route          +15.3      0.0       +4.8      0          0         7,620
+r10   79b0122, after recovery           ECO            +10.2      0.0       +4.7      0          0         7,620
 ===== ================================= ============== ========== ========= ========= ========== ========= ============
 
 Records:
@@ -52,3 +54,7 @@ Records:
   ``66debe1``, the first full run of ``b85095f`` and ``527d57f`` together: SIGNOFF PASS with ``--release`` on the
   closed block and on its leakage recovery, ``rebuilt`` passing on the committed views, and every own script passing
   on both databases.
+- ``mutant_draws.rst``: the stronger bench of release 1.0.1 judged by eight draws of mutants, three of them held
+  out until their first run, with every survivor and its reason, and the bench run that found the crossbar fault.
+- ``r10_record.rst``: one ``make signoff RECORD=1`` of ``79b0122``, the crossbar fix, which missed the outline
+  goal on a die one grid step wider than release 1.0's, and the floorplan rule that answers it.

@@ -30,10 +30,15 @@ Release 1.0.1 is release 1.0 (commit `66debe1`) with one RTL fix and a stronger 
   53, which were held out until their first run (`runs/mutant_draws.rst`, review row W2).
 - CI runs a second draw of mutants (seed 1) beside the default one.
 
-Because the RTL changed, the block was built again and its figures, views and `runs/signoff.csv` come from the
-record run r10 (`runs/r10_record.rst`). The release run of 1.0.1, one `make signoff RELEASE=1` from a clean clone
-of its release commit, has not been made yet. Until it gives SIGNOFF PASS on both configurations, release 1.0
-below stays the signed-off hand-off, with the open items that it lists.
+- Floorplan: commit `6cbf4bd` takes whichever of the two die widths on the 0.54 um grid brings the core nearest
+  52% utilization. Run r10, the first build of the crossbar fix, missed the 19,500 um2 outline goal with a
+  114.48 x 171.72 um die at 51.5%, because the fix added 17.6 um2 and the rounded width took the next step
+  (`runs/r10_record.rst`, review row C10). With the new rule the netlist keeps release 1.0's 113.94 x 170.91 um.
+
+Release 1.0.1 is not signed off yet. Its views and the rows of `runs/signoff.csv` must come from a record run of a
+commit that holds both changes, and then one `make signoff RELEASE=1` from a clean clone of the release commit
+must give SIGNOFF PASS on both configurations. Neither has finished. Until then release 1.0 below stays the
+signed-off hand-off, with the open items that it lists, and `views/` and `runs/signoff.csv` remain release 1.0's.
 
 ## Release 1.0
 
