@@ -19,7 +19,7 @@ pins. The full picture with its legend is `runs/pictures/r08_units.png`.
 
 ## Release 1.0.1
 
-Release 1.0.1 is release 1.0 (commit `66debe1`) with one RTL fix and a stronger testbench.
+Release 1.0.1 is release 1.0 (commit `66debe1`) with one RTL fix, one floorplan fix and a stronger testbench.
 
 - RTL: commit `79b0122` sets a port's round-robin pointer past the upper output of the winner's pipeline. The
   bench's run `full_bins`, with every link sending stubs for one port at full rate, found on the frozen RTL that
@@ -29,15 +29,15 @@ Release 1.0.1 is release 1.0 (commit `66debe1`) with one RTL fix and a stronger 
   of mutants that was run meets both bars, the default draw and seeds 1, 2, 3 and 7 as well as seeds 19, 31 and
   53, which were held out until their first run (`runs/mutant_draws.rst`, review row W2).
 - CI runs a second draw of mutants (seed 1) beside the default one.
-
 - Floorplan: commit `6cbf4bd` takes whichever of the two die widths on the 0.54 um grid brings the core nearest
   52% utilization. Run r10, the first build of the crossbar fix, missed the 19,500 um2 outline goal with a
-  114.48 x 171.72 um die at 51.5%, because the fix added 17.6 um2 and the rounded width took the next step
+  114.48 x 171.72 um die at 51.5%, because its netlist held 17.6 um2 more and the rounded width took the next step
   (`runs/r10_record.rst`, review row C10). With the new rule the netlist keeps release 1.0's 113.94 x 170.91 um.
 
 Release 1.0.1 is not signed off yet. Its views and the rows of `runs/signoff.csv` must come from a record run of a
 commit that holds both changes, and then one `make signoff RELEASE=1` from a clean clone of the release commit
-must give SIGNOFF PASS on both configurations. Neither has finished. Until then release 1.0 below stays the
+must give SIGNOFF PASS on both configurations. The record run r11 of `6cbf4bd` was started after r10 and had not
+finished when this was written, and the release run has not been made. Until then release 1.0 below stays the
 signed-off hand-off, with the open items that it lists, and `views/` and `runs/signoff.csv` remain release 1.0's.
 
 ## Release 1.0
