@@ -29,6 +29,9 @@ r09   release run, closed block         route          +15.0      0.0       +5.8
 r09   release run, after recovery       ECO            +10.0      0.0       +5.2      0          0         7,651
 r10   79b0122, closed block             route          +15.3      0.0       +4.8      0          0         7,620
 r10   79b0122, after recovery           ECO            +10.2      0.0       +4.7      0          0         7,620
+r11   6cbf4bd, stopped in detail route  global route   +0.2       0.0       +4.8      0          not run   not run
+r12   record run, closed block          route          +19.2      0.0       +6.0      0          not run   7,617
+r12   record run, after recovery        ECO            +9.6       0.0       +5.5      0          not run   7,617
 ===== ================================= ============== ========== ========= ========= ========== ========= ============
 
 Records:
@@ -58,3 +61,6 @@ Records:
   out until their first run, with every survivor and its reason, and the bench run that found the crossbar fault.
 - ``r10_record.rst``: one ``make signoff RECORD=1`` of ``79b0122``, the crossbar fix, which missed the outline
   goal on a die one grid step wider than release 1.0's, and the floorplan rule that answers it.
+- ``r12_record.rst``: the record run of release 1.0.1 (``make gds eco views THREADS=14`` from a clean clone), which
+  gave the committed views and renewed the rows of ``runs/signoff.csv`` by partial sign-off runs with
+  ``--record``; and r11, its first try on eight threads, which stopped in detailed routing when its session ended.

@@ -5,33 +5,33 @@ stub_router,bench_sector_order_drops,0
 stub_router,bench_sector_order_link_rate,0.2
 stub_router,bench_workload_drops,0
 stub_router,bench_workload_link_rate,0.2
-stub_router,cell_area_um2,7651.22
+stub_router,cell_area_um2,7616.87
 stub_router,core_area_um2,18862.9
 stub_router,die_area_um2,19473.5
 stub_router,excepted_endpoints,0
 stub_router,exceptions,2
-stub_router,hold_slack_ns,0.005778
+stub_router,hold_slack_ns,0.005984
 stub_router,period_ns,1
-stub_router,power_mw,91.1561
-stub_router,setup_slack_ns,0.014994
-stub_router,synth_cells,43095
-stub_router,timed_endpoints,40218
-stub_router,wire_length_um,314065
+stub_router,power_mw,91.1824
+stub_router,setup_slack_ns,0.019194
+stub_router,synth_cells,43299
+stub_router,timed_endpoints,40202
+stub_router,wire_length_um,314874
 stub_router_eco,bench_latency_cycles,11
 stub_router_eco,bench_port_write_rate,1
 stub_router_eco,bench_sector_order_drops,0
 stub_router_eco,bench_sector_order_link_rate,0.2
 stub_router_eco,bench_workload_drops,0
 stub_router_eco,bench_workload_link_rate,0.2
-stub_router_eco,cell_area_um2,7651.22
+stub_router_eco,cell_area_um2,7616.87
 stub_router_eco,core_area_um2,18862.9
 stub_router_eco,die_area_um2,19473.5
 stub_router_eco,excepted_endpoints,0
 stub_router_eco,exceptions,2
-stub_router_eco,hold_slack_ns,0.005245
+stub_router_eco,hold_slack_ns,0.005514
 stub_router_eco,period_ns,1
-stub_router_eco,power_mw,90.6375
-stub_router_eco,setup_slack_ns,0.010014
-stub_router_eco,synth_cells,43095
-stub_router_eco,timed_endpoints,40218
-stub_router_eco,wire_length_um,314065
+stub_router_eco,power_mw,90.6576
+stub_router_eco,setup_slack_ns,0.009577
+stub_router_eco,synth_cells,43299
+stub_router_eco,timed_endpoints,40202
+stub_router_eco,wire_length_um,314874

@@ -34,11 +34,12 @@ Release 1.0.1 is release 1.0 (commit `66debe1`) with one RTL fix, one floorplan 
   114.48 x 171.72 um die at 51.5%, because its netlist held 17.6 um2 more and the rounded width took the next step
   (`runs/r10_record.rst`, review row C10). With the new rule the netlist keeps release 1.0's 113.94 x 170.91 um.
 
-Release 1.0.1 is not signed off yet. Its views and the rows of `runs/signoff.csv` must come from a record run of a
-commit that holds both changes, and then one `make signoff RELEASE=1` from a clean clone of the release commit
-must give SIGNOFF PASS on both configurations. The record run r11 of `6cbf4bd` was started after r10 and had not
-finished when this was written, and the release run has not been made. Until then release 1.0 below stays the
-signed-off hand-off, with the open items that it lists, and `views/` and `runs/signoff.csv` remain release 1.0's.
+Release 1.0.1 is not signed off yet. Its views in `views/` and the rows of `runs/signoff.csv` come from the record
+run r12 (`runs/r12_record.rst`), one build of both changes from a clean clone on 14 threads, whose rows were renewed
+by partial sign-off runs with `--record`; r11, its first try on eight threads, stopped in detailed routing. The
+release run, one `make signoff RELEASE=1 THREADS=14` from a clean clone of the commit that holds these views, with
+an empty build folder, has not given its verdict yet. Until it does, release 1.0 below stays the signed-off
+hand-off, with the open items that it lists.
 
 ## Release 1.0
 
