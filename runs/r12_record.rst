@@ -89,4 +89,38 @@ The other eleven figures of each name (the six bench figures, ``die_area_um2``, 
 ``exceptions`` and ``excepted_endpoints``) kept their values. The r09 columns are the rows that the file held
 before: r09's slack rows and r08's others, which r09's ``record`` check had found equal within its tolerance.
 
+Own scripts
+===========
+
+``make -k own-checks-all THREADS=4`` ran on this build after the views, beside the partial sign-off runs, and every
+own script passed on both databases. Every chain shifts, in the simulation and in the database: chains 0, 2, 4 and
+6 hold 1,177 flip-flops and invert, chains 1, 3, 5 and 7 hold 1,178 and do not (9,420 flip-flops; release 1.0 had
+eight chains of 1,178, none inverting, as the crossbar fix took four flip-flops out). No control output is unknown
+from edge R + 2 to R + 501 with ``rst_n`` low at three edges, in ``1_synth.v``, ``6_final.v`` and
+``eco/7_eco.v``. The Vt shares are SLVT 0.8%, LVT 98.3%, RVT 0.9% of 51,467 cells on the closed block and SLVT
+0.8%, LVT 13.5%, RVT 85.7% after recovery. The core is 111.78 x 168.75 um (1.510:1), with 52.0% utilization at the
+floorplan and 57.0% at the end. With extracted parasitics, one OpenROAD session a corner:
+
+========= ========== ============================= ======== ========================== ==================
+corner    database   insertion, 9,420 flip-flops   skew     683 port registers         from the mean
+========= ========== ============================= ======== ========================== ==================
+SS        closed     183.9 to 232.8 ps (208.2)     48.9 ps  208.2 to 215.6 ps          7.4 ps
+SS        recovered  183.8 to 232.7 ps (208.1)     48.9 ps  208.1 to 215.4 ps          7.4 ps
+TT        closed     131.2 to 167.2 ps (149.3)     36.1 ps  150.0 to 155.3 ps          6.0 ps
+TT        recovered  131.1 to 167.2 ps (149.2)     36.1 ps  149.9 to 155.2 ps          6.0 ps
+FF        closed     101.8 to 130.8 ps (116.6)     29.0 ps  117.7 to 121.8 ps          5.2 ps
+FF        recovered  101.7 to 130.7 ps (116.6)     29.0 ps  117.7 to 121.7 ps          5.2 ps
+========= ========== ============================= ======== ========================== ==================
+
+The tree is 23 ps shorter at the mean than release 1.0's at SS (231.0 ps in r09) and spreads over 48.9 ps against
+r09's 21.9 ps; r10, of the same RTL on the wider die, read 48.6 ps. A listing of every flip-flop's SS arrival on the
+closed block (an OpenROAD session outside the flow with the clock-skew script's settings, not committed) shows the
+spread between gated and free branches: the 4,293 flip-flops on the free leaves lie from 207.6 to 215.6 ps, while
+the 1,316 that arrive before 195 ps are all behind clock gates (768 on the output buffers' entries, 198 on the link
+inputs' skid buffers, 241 on transform-pipeline stages, 69 on the crossbar's port stubs, 40 on reorder-port
+counters), and so are the 474 that arrive after 220 ps (reorder ports' counters, pipeline stage 5, the configuration
+decoder). The tree builder balances gated against free branches coarsely; in r09 every flip-flop, gated or free, lay
+within 21.9 ps. Setup and hold are met with this tree (above) and the port registers stay within 7.4 ps of the mean;
+why the builder's result moved this far with four flip-flops less and the same die was not investigated further.
+
 The picture of the recovered block is ``runs/pictures/r12_units.png``.
