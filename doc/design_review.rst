@@ -14,7 +14,7 @@ testbench run (``+test=NAME``) or the implementation run that covers it.
 ========= ============================================================== ======== ============================================================== ==================================
 finding   failing case                                                   severity fix                                                            covered by
 ========= ============================================================== ======== ============================================================== ==================================
-R1        In-order A/B output queues block at the head. Two A heads meet serious  One output buffer per pipeline stores each stub once, with an   ``sector_order`` reaches a link
+R1        In-order A/B output queues block at the head. Two A heads meet serious  One output buffer per pipeline stores each stub once, with an  ``sector_order`` reaches a link
           on one port a third of the time at two pipelines, and links             index FIFO per sector. The two crossbar outputs of a pipeline  rate of 0.2 with no drops
           that send a crossing in azimuth order keep every head on one            present heads of different sectors.
           sector, slowing them to about 0.125 stubs per cycle.

@@ -32,6 +32,8 @@ r10   79b0122, after recovery           ECO            +10.2      0.0       +4.7
 r11   6cbf4bd, stopped in detail route  global route   +0.2       0.0       +4.8      0          not run   not run
 r12   record run, closed block          route          +19.2      0.0       +6.0      0          not run   7,617
 r12   record run, after recovery        ECO            +9.6       0.0       +5.5      0          not run   7,617
+r13   release run, closed block         route          +19.2      0.0       +6.0      0          0         7,617
+r13   release run, after recovery       ECO            +9.6       0.0       +5.5      0          0         7,617
 ===== ================================= ============== ========== ========= ========= ========== ========= ============
 
 Records:
@@ -64,3 +66,7 @@ Records:
 - ``r12_record.rst``: the record run of release 1.0.1 (``make gds eco views THREADS=14`` from a clean clone), which
   gave the committed views and renewed the rows of ``runs/signoff.csv`` by partial sign-off runs with
   ``--record``; and r11, its first try on eight threads, which stopped in detailed routing when its session ended.
+- ``r13_release.rst``: the release run of release 1.0.1, one ``make signoff RELEASE=1 THREADS=14`` from a clean
+  clone of ``24fb29c``: SIGNOFF PASS with ``--release`` on the closed block and on its leakage recovery, ``rebuilt``
+  passing on the views of r12, every figure of ``runs/signoff.csv`` measured again, and every own script passing on
+  both databases.

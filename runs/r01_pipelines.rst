@@ -1,6 +1,6 @@
-=======================================
+========================================
 r01: trial netlist and PIPELINES setting
-=======================================
+========================================
 
 The full RTL was synthesized and placed at each allowed setting of PIPELINES, with the flow of commit
 ``eff6b4c`` and the RTL of commit ``f52c2b0`` (PIPELINES given on the make command line, for example
