@@ -95,8 +95,8 @@ Closure and hand-off findings
 
 Reading the closed block of run r03 and its leakage recovery (run r04) gave eleven more findings, five on sign-off
 (C1 to C5) and six on the hand-off (H1 to H6). Run r05, one ``make signoff RECORD=1`` from a clean clone, gave two
-more (C6, C7), run r07 one (C8), the rework of r07's routed database one (C9), and run r10, the first build
-after the crossbar fix, one (C10).
+more (C6, C7), run r07 one (C8), the rework of r07's routed database one (C9), run r10, the first build
+after the crossbar fix, one (C10), and the record run r12 of release 1.0.1 one (C11), which is open.
 
 ========= ============================================================== ======== ============================================================== ==================================
 finding   case                                                           severity fix                                                            covered by
@@ -133,10 +133,16 @@ C9        The leakage recovery held Liberty's 320 ps slew limit with no  minor  
           margin, and on r07's reworked closed block left 317.5 ps on             ``5_3_vt`` (``set_max_transition``, set again at each reading  at SS after the recovery of
           the ``scan_en`` tree.                                                   of a mode's constraints), commit ``b85095f``.                  ``b85095f``; a full run of
                                                                                                                                                  it is r09, with 290.0 ps
-C10       Run r10 missed the 19,500 um2 outline goal with a 114.48 x     serious  The floorplan takes whichever of the two grid widths brings    floorplan of r10's netlist; r11
-          171.72 um die. The crossbar fix gave 9,809.3 um2 of cells and           the core nearest 52% (commit ``6cbf4bd``), which gives
-          macros against 9,791.7, and rounding the die width to the               113.94 x 170.91 um at 52.0% for r10's netlist.
-          0.54 um grid then took the next step, with the core at 51.5%.
+C10       Run r10 missed the 19,500 um2 outline goal with a 114.48 x     serious  The floorplan takes whichever of the two grid widths brings    floorplan of r10's netlist; r12
+          171.72 um die. The crossbar fix gave 9,809.3 um2 of cells and           the core nearest 52% (commit ``6cbf4bd``), which gives 113.94  and the release run r13: 113.94 x
+          macros against 9,791.7, and rounding the die width to the 0.54          x 170.91 um at 52.0% for r10's netlist.                        170.91 um (19,473.5 um2),
+          um grid then took the next step, with the core at 51.5%.                                                                               ``goals`` passes on both
+                                                                                                                                                 configurations
+C11       The clock tree of release 1.0.1 (r12, r13) spreads over 48.9   minor    None. Setup and hold are met, and the port registers stay      r12 and r13, clock-skew script at
+          ps at SS, against 21.9 ps in r09, with four flip-flops less on          within 7.4 ps of the mean arrival, under the 50 ps bar. Why    SS, TT and FF (``r12_record.rst``)
+          the same die. The flip-flops on free leaves arrive from 207.6           the tree builder's result moved this far was not investigated;
+          to 215.6 ps; every one before 195 ps or after 220 ps is behind          the item stays open.
+          a clock gate.
 H1        The views were written from the closed block, not the          serious  ``make views`` reads ``eco/7_eco``. Its parasitics are those   r05 views
           recovered database that ships.                                          of ``6_final``, since the recovery keeps every wire.
 H2        No pin file was handed over.                                   minor    ``stub_router.pins`` lists every signal port with direction,   ``make test-views``

@@ -4,18 +4,18 @@
 It takes module-local stubs from eight receive links, converts them to global coordinates through four transform
 tables, assigns each stub to one or two of three overlapping azimuth sectors, and sends every sector's stubs,
 sorted by bunch crossing, to two processing-board slots on six transmit links. It is built as an ASAP7 hard macro
-at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), one flat level with 51,807 standard cells (run r09), four
+at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), one flat level with 51,467 standard cells (run r13), four
 fakeram7_128x64 tables and six fakeregfile_128x64 reorder buffers. The chip carries four instances.
 
-<img src="runs/pictures/r08_units_small.png" width="240" alt="routed stub_router with its cells coloured by unit: link inputs and reorder ports at the west edge around the reorder buffers, output buffers and crossbar in the middle, the pipelines beside the tables on the east edge">
+<img src="runs/pictures/r12_units_small.png" width="240" alt="routed stub_router with its cells coloured by unit: link inputs and reorder ports at the west edge around the reorder buffers, output buffers and crossbar in the middle, the pipelines beside the tables on the east edge">
 
-The routed block of runs r08 and r09 after leakage recovery (r09's picture is byte for byte r08's, since the Vt
-swaps keep every placement), cells coloured by unit (`make picture`): link inputs (blue) and
+The routed block of release 1.0.1 after leakage recovery, cells coloured by unit (`make picture` on run r12; the
+release run r13 wrote the same file byte for byte, since the Vt swaps keep every placement): link inputs (blue) and
 reorder ports (orange) along the west edge, where every link pin lies, around the two staggered columns of reorder
 buffers (B0 to B5), the output buffers and crossbar (purple) in the middle, frame control and configuration
 (vermillion), and pipeline 0 (green) and pipeline 1 (sky blue) beside the tables (T0 to T3) on the east edge.
 Clock-tree and delay cells are grey. The data flow runs east to the tables and folds back west to the transmit
-pins. The full picture with its legend is `runs/pictures/r08_units.png`.
+pins. The full picture with its legend is `runs/pictures/r12_units.png`.
 
 ## Release 1.0.1
 
@@ -34,19 +34,70 @@ Release 1.0.1 is release 1.0 (commit `66debe1`) with one RTL fix, one floorplan 
   114.48 x 171.72 um die at 51.5%, because its netlist held 17.6 um2 more and the rounded width took the next step
   (`runs/r10_record.rst`, review row C10). With the new rule the netlist keeps release 1.0's 113.94 x 170.91 um.
 
-Release 1.0.1 is not signed off yet. Its views in `views/` and the rows of `runs/signoff.csv` come from the record
-run r12 (`runs/r12_record.rst`), one build of both changes from a clean clone on 14 threads, whose rows were renewed
-by partial sign-off runs with `--record`; r11, its first try on eight threads, stopped in detailed routing. The
-release run, one `make signoff RELEASE=1 THREADS=14` from a clean clone of the commit that holds these views, with
-an empty build folder, has not given its verdict yet. Until it does, release 1.0 below stays the signed-off
-hand-off, with the open items that it lists.
+**Release 1.0.1 is signed off by run r13** (`runs/r13_release.rst`): one `make signoff RELEASE=1 THREADS=14`
+from a clean clone of commit `24fb29c`, with an empty build folder, 4,412 s. It built the closed block, its leakage
+recovery and the hand-off views, ran `signoff run ... --release` on both configurations and every own script on
+both databases. What ships is the recovered block, `eco/7_eco`. The views in `views/` and the rows of
+`runs/signoff.csv` come from the record run r12 (`runs/r12_record.rst`), one build of the same content from a clean
+clone whose rows were renewed by partial sign-off runs with `--record`; r11, its first try on eight threads,
+stopped in detailed routing.
+
+| configuration | verdict with `--release` |
+|---|---|
+| `signoff/stub_router.toml` (closed block, `6_final`) | SIGNOFF PASS, 29 passed, 5 not applicable (frozen, antenna, rebuilt, levels, faults) |
+| `signoff/stub_router_eco.toml` (leakage recovery, `eco/7_eco`) | SIGNOFF PASS, 31 passed, 3 not applicable (antenna, levels, faults) |
+
+On the recovered block `rebuilt` found the seven committed views equal to those that the run built (they are byte
+for byte the same), and `frozen` found ports, logic, clock tree, placement, pins and every layer as on the closed
+block. `record` found every figure of `runs/signoff.csv` equal to r12's. Every own script passed on both
+databases. No row stands in `signoff/pending`.
+
+The memories have only a typical timing view, so every figure that rests on them is an estimate.
+
+| target | specification | measured in r13 |
+|---|---|---|
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +9.6 ps at SS after recovery (+19.2 ps on the closed block) |
+| hold | met in both modes at every corner, 8 ps uncertainty | +5.5 ps at FF, +13.2 ps at TT, +16.7 ps at SS after recovery (closed block: +6.0, +8.7, +12.4 ps) |
+| latency, pin to reorder buffer | at most 12 cycles | 11 (`latency_cycles`, bench `latency`) |
+| writes into one port | 1.0 per cycle | 1.0 (`port_write_rate`, bench `burst`) |
+| sustained workload | 0.2 stubs per link per cycle, no drops | 0.2 and 0 drops (`workload_link_rate`, `workload_drops`) |
+| outline | at most 19,500 um2 (goal), 1.5:1, long edge west, 52% starting utilization | 113.94 x 170.91 um die (19,473.5 um2), core 1.510:1, 52.0% at the floorplan |
+| electrical | Liberty's and the SDC's slew and capacitance limits | met; worst slew at SS 289.5 ps after recovery (292.3 ps on the closed block), limit 320 ps |
+| SLVT share | at most 32% | 0.8% of 51,467 cells |
+| RVT share after leakage recovery | at least 35% | 85.7%; standard-cell leakage at TT 65.3 to 23.5 uW |
+| static IR drop, DRC, LVS | 2% per rail, clean, clean | 1.41% (9.87 mV, `VSS`) at 90.66 mW, an estimate on the memories' stated power; DRC clean on the windows that signoff chooses; LVS clean |
+| placed cells | about 50,000 | 51,467 routed |
+
+Open or thin in release 1.0.1:
+
+- The block aims to keep 6 ps of hold for flat chip timing, where its hold may read worse than alone. The closed
+  block meets it at every corner (+6.0 ps at FF), but the recovered block, which ships, reads +5.5 ps at FF, since
+  the recovery's hold floor is 1 ps. Sign-off's own hold limit of 0 ps is met at every corner in both modes.
+- The `rtl` check rests on 20,000 random cycles for two compare points (`config_word[30]`, `config_word[31]`), not
+  on a proof.
+- The DRC deck ran on 44 of the die's 216 windows, as signoff chooses them, not on the whole die.
+- The timing models carry no OCV derate, and every figure that rests on the memories is an estimate.
+- 23 survivors of the eight draws of mutants stay listed as weaknesses of the bench, each with a reason from
+  reading the RTL; none is proved (`runs/mutant_draws.rst`, review row W2).
+- The clock tree spreads over 48.9 ps at SS, against 21.9 ps in release 1.0, between branches behind clock gates
+  and free ones. Setup and hold are met and the port registers stay within 7.4 ps of the mean arrival, but the
+  cause was not investigated (review row C11). The static drop rose from 1.27% to 1.41% on `VSS`; its cause was
+  not investigated either.
+
+Release 1.0.1 is commit `24fb29c`; the commits after it change only records and documents. To rebuild the
+hand-off, clone it beside the specification's limits, leave `build/` empty (or make it a link to an empty folder)
+and run `make signoff RELEASE=1 THREADS=14`, about 75 minutes on 14 threads of the machine that ran r13. Detailed
+routing has been run on 14 threads only for this content, so the release uses 14. The views are then in
+`build/flow/views` (LEF, pin file, SS/TT/FF timing models, func and shift constraints, netlist, SPEF and GDS), and
+`make views` alone rebuilds them from an existing flow folder. `doc/integration.rst` tells the chip team how to
+use them.
 
 ## Release 1.0
 
-**Release 1.0 is signed off by run r09** (`runs/r09_release.rst`): one `make signoff RELEASE=1 THREADS=8` from a
-clean clone of commit `66debe1`, with an empty build folder, 12,525 s. It built the closed block, its leakage
-recovery and the hand-off views, ran `signoff run ... --release` on both configurations and every own script on both
-databases. What ships is the recovered block, `eco/7_eco`.
+Release 1.0.1 above replaces release 1.0 as the hand-off. **Release 1.0 was signed off by run r09**
+(`runs/r09_release.rst`): one `make signoff RELEASE=1 THREADS=8` from a clean clone of commit `66debe1`, with an
+empty build folder, 12,525 s. It built the closed block, its leakage recovery and the hand-off views, ran `signoff
+run ... --release` on both configurations and every own script on both databases.
 
 | configuration | verdict with `--release` |
 |---|---|
@@ -101,13 +152,11 @@ Open or thin in release 1.0:
   which both offer a stub for the port, so the links of pipeline 1 wait while pipeline 0 has stubs for that port.
   No stub is lost and the port still writes one stub per cycle. Release 1.0.1 fixes it (review row W3).
 
-Release 1.0 is commit `66debe1`; the commits after it change only records and documents. To rebuild the hand-off,
-clone it beside the specification's limits, leave `build/` empty (or make it a link to an empty folder) and run
-`make signoff RELEASE=1 THREADS=8`, about 3.5 hours on eight threads. The views are then in `build/flow/views`
-(LEF, pin file, SS/TT/FF timing models, func and shift constraints, netlist, SPEF and GDS), and `make views` alone
-rebuilds them from an existing flow folder. `doc/integration.rst` tells the chip team how to use them.
+Release 1.0 is commit `66debe1`. To rebuild it, clone that commit beside the specification's limits, leave
+`build/` empty and run `make signoff RELEASE=1 THREADS=8`, about 3.5 hours on the eight threads of the machine
+that ran r09.
 
-Runs before the release: r08 (`runs/r08_closure.rst`), one `make signoff RECORD=1` of commit `14c550c`, gave
+Runs before release 1.0: r08 (`runs/r08_closure.rst`), one `make signoff RECORD=1` of commit `14c550c`, gave
 SIGNOFF PASS on both configurations and wrote `runs/signoff.csv`, whose slack rows were renewed from r09's build.
 Commit `b85095f` then held the recovery's slew to 290 ps (r08b), and commit `527d57f` moved the launching
 flip-flops of seven scan inputs to RVT (r08c), each judged on r08's databases before r09 built them together.
@@ -202,11 +251,12 @@ and 10 fF, `tx0_data[0]` reads 396 ps in the model and 417 ps in flat timing wit
 typical view of the memories, so their figures are estimates. In functional mode `scan_en` is held low, so it has
 no arc, and no model of shift mode is written.
 
-The views in `views/` were written by r08c's build from its recovered block and copied by `make views-commit`.
-The release run r09 wrote the same seven files byte for byte (`make views`, 554 s on eight threads), and its
-`rebuilt` check passed on them. Each model gives 19,473.5 um2, the die area, as its area and
-has 702 signal pins besides `VDD` and `VSS`; the pin file holds 702 ports, 682 of them link pins, and the LEF 704
-pins. The LEF, pin file and constraints are byte for byte those of run r08.
+The views in `views/` were written by the build of the record run r12 from its recovered block and copied by
+`make views-commit`. The release run r13 wrote the same seven files byte for byte (`make views`, 192 s on 14
+threads), and its `rebuilt` check passed on them. Each model gives 19,473.5 um2, the die area, as its area and has
+702 signal pins besides `VDD` and `VSS`; the pin file holds 702 ports, 682 of them link pins, and the LEF 704 pins.
+The LEF and the pin file are byte for byte those of release 1.0; the timing models and the constraints differ, as
+the netlist and the clock tree did.
 
 The paragraphs below were measured on earlier copies and are kept with the run they name. On a copy of the final
 database of run r02 (51,133 cells, die 114.48 x 171.72 um) and a leakage recovery of it to 88.0% RVT, which is not a
@@ -241,9 +291,9 @@ threshold of the routed Vt stage and 30 ps under Liberty's 320 ps (`flow/lib/eco
 left out. The flavours share footprints, so the routing stays as it is.
 `signoff/stub_router_eco.toml` judges the result with the block's limits and a `[frozen]` table that keeps ports,
 logic, clock tree, placement, pins and every layer of the closed database. `make signoff` runs the recovery and
-judges both databases. In the release run r09 RVT rose from 0.7% to 86.0%, TT leakage of the standard cells fell
-from 65.4 to 23.2 uW and that of the block from 1,354.6 to 1,312.1 uW, as the memories take 1,289.0 uW. Run r08,
-before the 290 ps slew bound of commit `b85095f`, reached 86.3% and 23.0 uW.
+judges both databases. In the release run r13 RVT rose from 0.9% to 85.7%, TT leakage of the standard cells fell
+from 65.3 to 23.5 uW and that of the block from 1,354.4 to 1,312.4 uW, as the memories take 1,289.0 uW (release
+1.0, run r09: 0.7% to 86.0%, 65.4 to 23.2 uW).
 
 ## Own sign-off scripts
 
@@ -270,20 +320,26 @@ the same cell and give each flip-flop a 20 ps clock-to-output delay (`tests/cell
 a register behind a deeper branch of the clock tree takes its neighbour's new value. The macros use the project's
 models in `tb/models/`.
 
-### Results of run r09
+### Results of run r13
 
-`make signoff` ran every script on both databases of the release run r09 (`6_final` and `eco/7_eco`, and
-`1_synth.v`, `6_final.v` and `eco/7_eco.v` for the reset), and every script passed. Every chain shifts (eight chains of 1,178 flip-flops, none
-inverting, 9,424 in all). No control output is unknown from edge R + 2 to R + 501 with `rst_n` low at three edges.
-SLVT is 0.8% of 51,807 cells on both; RVT is 0.7% on the closed block and 86.0% after recovery. The core is
-111.78 x 168.75 um (1.510:1), with 51.9% utilization at the floorplan and 57.2% at the end. With extracted parasitics,
-on the recovered block (the closed block reads within 0.1 ps):
+`make signoff` ran every script on both databases of the release run r13 (`6_final` and `eco/7_eco`, and
+`1_synth.v`, `6_final.v` and `eco/7_eco.v` for the reset), and every script passed. Every chain shifts: chains 0,
+2, 4 and 6 hold 1,177 flip-flops and invert, chains 1, 3, 5 and 7 hold 1,178 and do not, 9,420 in all (release 1.0
+had eight chains of 1,178, none inverting; the crossbar fix took four flip-flops out). No control output is unknown
+from edge R + 2 to R + 501 with `rst_n` low at three edges. SLVT is 0.8% of 51,467 cells on both; RVT is 0.9% on
+the closed block and 85.7% after recovery. The core is 111.78 x 168.75 um (1.510:1), with 52.0% utilization at the
+floorplan and 57.0% at the end. With extracted parasitics, on the recovered block (the closed block reads within
+0.1 ps):
 
-| corner | insertion, all 9,424 flip-flops | skew | 683 port registers | furthest from the mean |
+| corner | insertion, all 9,420 flip-flops | skew | 683 port registers | furthest from the mean |
 |---|---|---|---|---|
-| SS | 220.1 to 242.0 ps | 21.9 ps | 229.5 to 236.2 ps | 5.2 ps |
-| TT | 157.4 to 173.5 ps | 16.0 ps | 165.9 to 170.7 ps | 4.5 ps |
-| FF | 122.0 to 135.5 ps | 13.5 ps | 130.5 to 134.3 ps | 4.3 ps |
+| SS | 183.8 to 232.7 ps | 48.9 ps | 208.1 to 215.4 ps | 7.4 ps |
+| TT | 131.1 to 167.2 ps | 36.1 ps | 149.9 to 155.2 ps | 6.0 ps |
+| FF | 101.7 to 130.7 ps | 29.0 ps | 117.7 to 121.7 ps | 5.2 ps |
+
+Release 1.0 (run r09) read 21.9, 16.0 and 13.5 ps of skew at SS, TT and FF, with the port registers within 5.2 ps
+of the mean. The wider spread of release 1.0.1 lies between gated and free branches of the tree
+(`runs/r12_record.rst`, review row C11).
 
 The four-state reset check failed on run r02 (`tx0_last` to `tx5_last` X at edge R + 2), which asked for the reset
 of `txN_last` in commit `6c31193`.
