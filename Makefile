@@ -58,7 +58,7 @@ FINAL_INPUTS := flow/lib/load.tcl flow/lib/final.tcl flow/lib/report.tcl constra
 
 help:
 	@echo "make synth | floorplan | place | clock | grt | route | gds | views | views-commit | test-views | picture | ci-flow | check-flow | check-targets | test-check-flow | test-check-targets | early | clean-flow"
-	@echo "make signoff | eco | signoff-eco | own-checks | own-checks-all | scan-shift | reset-x | vt-shares | utilization | clock-skew | test-own-checks"
+	@echo "make signoff | eco | signoff-eco | own-checks | own-checks-all | scan-shift | reset-x | vt-shares | utilization | clock-skew | clock-gates | test-own-checks"
 	@echo "variables: PIPELINES=2..4 (overrides the rtl), THREADS=$(THREADS), FLOW_DIR=$(FLOW_DIR), RECORD=1 or RELEASE=1 (signoff), VT_ECO=1 (vt-shares)"
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -276,7 +276,7 @@ signoff-runs:
 	fi; \
 	exit $$status
 
-.PHONY: own-checks own-checks-all scan-shift reset-x vt-shares utilization clock-skew
+.PHONY: own-checks own-checks-all scan-shift reset-x vt-shares utilization clock-skew clock-gates
 .PHONY: test-own-checks test-scan-shift test-reset-x test-vt-shares test-utilization test-clock-skew
 
 # run with make -k, so that one failing script does not stop the others
@@ -322,6 +322,11 @@ clock-skew: $(CLOCKED_DB)
 	  grep -E '^corner|^clock_skew' $(CHECK_LOGS)/clock_skew_$$corner.log; \
 	done; \
 	exit $$status
+
+# a report, not a check: each clock gate's flip-flops against the free ones, estimated and extracted, at SS
+clock-gates: $(CLOCKED_DB)
+	@CHECK_DB=$(CLOCKED_DB) CHECK_CORNER=SS $(CHECK_RUN) clock_gates $(OPENROAD) scripts/clock_gate_offsets.tcl
+	@grep -E '^SS, ' $(CHECK_LOGS)/clock_gates.log
 
 # each check must fail on a planted fault
 test-scan-shift: $(SCANNED_DB)

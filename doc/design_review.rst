@@ -138,11 +138,14 @@ C10       Run r10 missed the 19,500 um2 outline goal with a 114.48 x     serious
           macros against 9,791.7, and rounding the die width to the 0.54          x 170.91 um at 52.0% for r10's netlist.                        170.91 um (19,473.5 um2),
           um grid then took the next step, with the core at 51.5%.                                                                               ``goals`` passes on both
                                                                                                                                                  configurations
-C11       The clock tree of release 1.0.1 (r12, r13) spreads over 48.9   minor    None. Setup and hold are met, and the port registers stay      r12 and r13, clock-skew script at
-          ps at SS, against 21.9 ps in r09, with four flip-flops less on          within 7.4 ps of the mean arrival, under the 50 ps bar. Why    SS, TT and FF (``r12_record.rst``)
-          the same die. The flip-flops on free leaves arrive from 207.6           the tree builder's result moved this far was not investigated;
-          to 215.6 ps; every one before 195 ps or after 220 ps is behind          the item stays open.
-          a clock gate.
+C11       The clock tree of release 1.0.1 (r12, r13) spreads over 48.9   minor    None in release 1.0.1; setup and hold are met, and the port    r12 and r13, clock-skew script at
+          ps at SS, against 21.9 ps in r09, with four flip-flops less on          registers stay within 7.4 ps of the mean, under the 50 ps bar. SS, TT and FF; ``make clock-
+          the same die. The flip-flops on free leaves arrive from 207.6           ``make clock-gates`` on r13 found the cause: the clock stage   gates`` on r13
+          to 215.6 ps; every one before 195 ps or after 220 ps is behind          balances gates on the placement estimate, which left them at   (``r13_release.rst``)
+          a clock gate.                                                           -13.2 to +23.0 ps of the free mean and never delays the free
+                                                                                  tree for late gates, and extraction moves them by -26.9 to
+                                                                                  +9.8 ps. Balancing on extracted parasitics was not tried; the
+                                                                                  row stays open.
 H1        The views were written from the closed block, not the          serious  ``make views`` reads ``eco/7_eco``. Its parasitics are those   r05 views
           recovered database that ships.                                          of ``6_final``, since the recovery keeps every wire.
 H2        No pin file was handed over.                                   minor    ``stub_router.pins`` lists every signal port with direction,   ``make test-views``

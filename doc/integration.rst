@@ -186,7 +186,8 @@ with propagated clocks and extracted parasitics, by ``scripts/clock_skew.tcl`` (
 the recovered blocks of runs r13 (9,420 flip-flops, release 1.0.1) and r09 (9,424, release 1.0). The closed blocks
 read within 0.1 ps of these, since no recovery swaps a cell that drives a clock, and r12 gave r13's figures. The
 release 1.0.1 tree is 23 ps shorter at the mean and spreads over 48.9 ps at SS against 21.9 ps, between branches
-behind clock gates and free ones; the port registers stay within 7.4 ps of the mean, which the chip's budgets use.
+behind clock gates and free ones (review row C11); the port registers stay within 7.4 ps of the mean, which the
+chip's budgets use.
 The port registers are the flip-flops behind every link input and ahead of every link output and ``err``. The memories' view enters these figures only as the load of
 their clock pins, each of which has a buffer of its own.
 

@@ -169,6 +169,37 @@ FF        recovered  101.7 to 130.7 ps (116.6)     29.0 ps  117.7 to 121.7 ps   
 These are r12's figures to 0.1 ps. The tree's spread between gated and free branches (48.9 ps at SS against r09's
 21.9 ps) is described in ``r12_record.rst`` and listed as review row C11.
 
+Where the spread comes from
+===========================
+
+After the release run, ``make clock-gates`` (``scripts/clock_gate_offsets.tcl``, a report without a verdict, added
+after this run) was run on r13's closed block at SS. It takes the mean clock arrival of each of the 97 clock gates'
+flip-flops against that of the 4,293 flip-flops on the register tree's free leaves, first with extracted parasitics
+and then with the placement estimate (``set_wire_rc -clock -layer M5``) on which the clock stage balances the
+gates::
+
+    SS, extracted: 4293 free flip-flops, 207.6 to 215.6 ps (mean 212.0)
+    SS, estimated: 4293 free flip-flops, 305.6 to 323.1 ps (mean 315.7)
+    SS, extracted: 97 gates, their flip-flops' mean from -28.1 to +20.7 ps of the free mean
+    SS, estimated: 97 gates, their flip-flops' mean from -13.2 to +23.0 ps of the free mean
+
+Run on ``4_clock.odb`` (``CLOCKED_DB=build/flow/4_clock.odb``), it gave every gate's estimated figure of
+``6_final`` to 0.1 ps, so the tree did not change after the clock stage. Two things add up to the spread:
+
+- The clock stage's balance puts a 20 ps delay buffer in front of a gate whose flip-flops arrive 10 ps or more
+  before the free ones, for up to four rounds, and does nothing for late gates. On the estimate it left the gates
+  from -13.2 to +23.0 ps, 26 of them 12 ps or more late. The counters of reorder ports 0 to 2 and the
+  configuration reply stay late after extraction (+18.4 to +20.7 ps) and make the late end of the spread.
+- The estimate puts the free flip-flops 103.7 ps later than extraction does, and its error differs from branch to
+  branch: extraction moves the gates by -26.9 to +9.8 ps against the free mean. The earliest after extraction
+  (-16.5 to -28.1 ps) are twelve of pipeline 1's output-buffer entries, its transform stages 4 to 7, the skid
+  buffers of links 4, 6 and 7, crossbar port 5 and the counters of reorder port 5, which read -13.2 to +2.9 ps on
+  the estimate.
+
+Balancing on extracted or global-route parasitics, and delaying the free tree for late gates, would answer both;
+neither was tried, and release 1.0.1's tree stays as built. r09's build was lost with its machine, so why release
+1.0 came out at 21.9 ps was not compared.
+
 The bench and the draws
 =======================
 
@@ -207,5 +238,6 @@ What is thin or unchecked
 - The timing models carry no OCV derate.
 - 23 survivors of the eight draws stay as weaknesses of the bench, each with a reason from reading the RTL and none
   proved (``mutant_draws.rst``).
-- The clock tree spreads over 48.9 ps at SS between gated and free branches, against 21.9 ps in release 1.0; the
-  cause was not investigated (review row C11).
+- The clock tree spreads over 48.9 ps at SS between gated and free branches, against 21.9 ps in release 1.0: the
+  gate balance works on a placement estimate whose error differs by branch, and leaves late gates alone (above,
+  review row C11). No fix was tried.

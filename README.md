@@ -80,9 +80,11 @@ Open or thin in release 1.0.1:
 - 23 survivors of the eight draws of mutants stay listed as weaknesses of the bench, each with a reason from
   reading the RTL; none is proved (`runs/mutant_draws.rst`, review row W2).
 - The clock tree spreads over 48.9 ps at SS, against 21.9 ps in release 1.0, between branches behind clock gates
-  and free ones. Setup and hold are met and the port registers stay within 7.4 ps of the mean arrival, but the
-  cause was not investigated (review row C11). The static drop rose from 1.27% to 1.41% on `VSS`; its cause was
-  not investigated either.
+  and free ones. Setup and hold are met and the port registers stay within 7.4 ps of the mean arrival. `make
+  clock-gates` on r13 shows why: the clock stage balances the gates on the placement estimate, which left them
+  from -13.2 to +23.0 ps of the free registers' mean and never delays the free tree for a late gate, and
+  extraction moves them by -26.9 to +9.8 ps (`runs/r13_release.rst`, review row C11). No fix was tried. The static
+  drop rose from 1.27% to 1.41% on `VSS`; its cause was not investigated.
 
 Release 1.0.1 is commit `24fb29c`; the commits after it change only records and documents. To rebuild the
 hand-off, clone it beside the specification's limits, leave `build/` empty (or make it a link to an empty folder)
@@ -312,6 +314,10 @@ when one fails. Each script was seen to fail on a planted fault, and `make test-
 | `scripts/utilization.tcl` | `utilization` | a 1.5:1 core standing on its long west edge, and 52% utilization (cells and macros, taps apart) at the floorplan within one point; reports the final one | a fifth fakeram7_128x64 added to the floorplan (`test-utilization`) |
 | `scripts/clock_skew.tcl` | `clock-skew` | insertion delay and skew over every flip-flop and over the registers at the link ports and `err`, one OpenROAD session at each of SS, TT and FF with propagated clocks; fails when a port register lies further from the mean arrival than 5% of the period or 30 ps, whichever is wider | four delay cells in the clock of the register behind `rx0_ready` (`test-clock-skew`) |
 
+`make clock-gates` (`scripts/clock_gate_offsets.tcl`) is a report, not a check, and gives no verdict: at SS it
+lists each clock gate's flip-flops against the free ones by their mean arrival, with extracted parasitics on a
+routed database and with the placement estimate that the clock stage balances on.
+
 The constraints set no `set_max_transition -clock_path`, so no script measures the slew on clock paths. The slew
 at register clock pins is judged by `signoff` (60 ps at the typical corner).
 
@@ -338,8 +344,9 @@ floorplan and 57.0% at the end. With extracted parasitics, on the recovered bloc
 | FF | 101.7 to 130.7 ps | 29.0 ps | 117.7 to 121.7 ps | 5.2 ps |
 
 Release 1.0 (run r09) read 21.9, 16.0 and 13.5 ps of skew at SS, TT and FF, with the port registers within 5.2 ps
-of the mean. The wider spread of release 1.0.1 lies between gated and free branches of the tree
-(`runs/r12_record.rst`, review row C11).
+of the mean. The wider spread of release 1.0.1 lies between gated and free branches of the tree, and
+`make clock-gates` traced it to the clock stage's balance on the placement estimate (`runs/r13_release.rst`, review
+row C11).
 
 The four-state reset check failed on run r02 (`tx0_last` to `tx5_last` X at edge R + 2), which asked for the reset
 of `txN_last` in commit `6c31193`.
