@@ -171,7 +171,8 @@ off), Yosys with read_slang, OpenROAD, Verilator, KLayout and the ASAP7 platform
 
 The test command is `.ci/run`, which installs the Debian packages it uses and runs `make ci`: the bench, coverage
 and mutants on the RTL, a second draw of mutants (`--seed 1`) beside them, the flow through global placement with
-its checks, and `signoff --early` on the placed database. On commit `a6a8b00` it took 10 minutes with eight threads.
+its checks, and `signoff --early` on the placed database. On commit `8b4facd` it took 390 s with eight threads,
+from a clean clone with an empty `HOME`, on the machine that ran r13.
 
 | command | what it does |
 |---|---|
