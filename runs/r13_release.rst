@@ -139,9 +139,14 @@ signal nets, wire length        51,470, 314,874 um                           as 
 
 Hold at FF on the recovered block, +5.5 ps, is under the 6 ps that the block keeps for flat chip timing, as in
 release 1.0 (+5.2 ps in r09); sign-off's limit of 0 ps is met. The static drop rose from release 1.0's 1.27% to
-1.41% on ``VSS`` at nearly the same power; its worst point is the clock buffer
-``clkbuf_macro_86621`` at x = 47.6 um, y = 118.3 um. It is within the 2% per rail, and why it rose was not
-investigated. The port register skew above is sign-off's figure, measured from its own mean; the
+1.41% on ``VSS`` at nearly the same power, within the 2% per rail. The worst points in sign-off's
+``ir/VSS.voltage.csv`` are four BUFx12 clock buffers placed together at x = 47.1 to 47.4 um, y = 116.9 to
+118.3 um: the register tree's ``clkbuf_1_1_0_clk_regs`` and the three memory clock buffers that it drives
+(``clkbuf_macro_66619`` and ``_76620`` to the write and read clocks of port 1's reorder buffer,
+``clkbuf_macro_86621`` to the write clock of port 2's). The clock stage places each memory's clock buffer at the
+driver of the branch that feeds it, so buffers with one feed stand together. They stand at the west end of rows
+that begin at the halo of port 1's reorder buffer (x = 37.48 to 45.84 um, y = 110.16 to 143.76 um). Where release 1.0's worst
+point lay was not compared, since r09's build was lost with its machine. The port register skew above is sign-off's figure, measured from its own mean; the
 clock-skew script's figure is in the next section.
 
 Own scripts

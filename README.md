@@ -84,7 +84,8 @@ Open or thin in release 1.0.1:
   clock-gates` on r13 shows why: the clock stage balances the gates on the placement estimate, which left them
   from -13.2 to +23.0 ps of the free registers' mean and never delays the free tree for a late gate, and
   extraction moves them by -26.9 to +9.8 ps (`runs/r13_release.rst`, review row C11). No fix was tried. The static
-  drop rose from 1.27% to 1.41% on `VSS`; its cause was not investigated.
+  drop rose from 1.27% to 1.41% on `VSS`; its worst points are four BUFx12 clock buffers that the clock stage placed
+  together beside port 1's reorder buffer (`runs/r13_release.rst`), and release 1.0's were not compared.
 
 Release 1.0.1 is commit `24fb29c`; the commits after it change only records and documents. To rebuild the
 hand-off, clone it beside the specification's limits, leave `build/` empty (or make it a link to an empty folder)
