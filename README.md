@@ -160,7 +160,8 @@ Release 1.0 is commit `66debe1`. To rebuild it, clone that commit beside the spe
 that ran r09.
 
 Runs before release 1.0: r08 (`runs/r08_closure.rst`), one `make signoff RECORD=1` of commit `14c550c`, gave
-SIGNOFF PASS on both configurations and wrote `runs/signoff.csv`, whose slack rows were renewed from r09's build.
+SIGNOFF PASS on both configurations and wrote `runs/signoff.csv`, whose slack rows were renewed from r09's build
+(the record run r12 of release 1.0.1 has since renewed the file).
 Commit `b85095f` then held the recovery's slew to 290 ps (r08b), and commit `527d57f` moved the launching
 flip-flops of seven scan inputs to RVT (r08c), each judged on r08's databases before r09 built them together.
 
