@@ -231,13 +231,54 @@ Seeds 19, 31 and 53 were held out until their first run, on commit ``6850e9f``, 
 they are no longer held out. The release run's own ``mutants`` check is the default draw above, repeated with the
 same result. Every survivor is listed with its reason in ``mutant_draws.rst``; none is proved.
 
+DRC beyond the release run's windows
+====================================
+
+The drc check runs the deck on 44 of the die's 216 windows, which it draws; ``--seed`` draws others. After the
+release run, ``signoff run signoff/stub_router_eco.toml --only drc --seed N -j 4`` was run on r13's recovered
+block, the layout that ships, for seeds 1 to 24, three at a time, each with its own ``--out``. Every one passed
+(0 markers judged, 16,585 to 17,959 markers in the 15 rules that stock blocks break too, 448 to 571 s each).
+Seeds 25 to 27 were stopped unfinished, since each round of three draws then added one or two windows, and give no
+result. Each run is SIGNOFF PARTIAL, since ``--only`` leaves the other checks out.
+
+Which windows the 25 draws covered was read from the clipped window files of each output folder by
+``scripts/drc_windows.py`` (a report without a verdict, added after this run; its map marks a window # when a draw
+covered it and . when none did, and M where a memory covers a quarter of it or more)::
+
+    covered 179 of 216 windows
+     17 # .M#M. . # # # # # .M.M
+     16 # #M#M# # # # # # # .M.M
+     15 # #M#M# # # # # # # .M.M
+     14 # #M.M# #M# # # # # # . 
+     13 # # # # .M# # # # # # . 
+     12 # #M.M# #M# # # # # # . 
+     11 # #M#M# #M# # # # # #M.M
+     10 # #M.M# # # # # # # .M.M
+      9 # #M#M# #M# # # # # #M.M
+      8 # # # # #M# # # # # # . 
+      7 # # # # .M# # # # # # . 
+      6 # #M#M# #M# # # # # #M#M
+      5 # #M#M# # # # # # # #M.M
+      4 # #M.M# #M# # # # # .M.M
+      3 # # # # .M# # # # # # . 
+      2 # # # # .M# # # # # #M.M
+      1 # # # # #M# # # # # .M.M
+      0 # # # # . # . # # # .M.M
+    not covered: 37; over a memory: 27; at the die's edge: 10; other: []
+
+The draws appear to favour windows with cells: of the 37 that none covered, 27 lie over a memory and the other ten on the
+die's east, south or north edge. The deck has therefore not run on those 37 windows of the shipped layout. The
+closed block was judged on the release run's 44 windows only.
+
 What is thin or unchecked
 =========================
 
 - Every figure that touches the memories rests on their typical view with a 10% derate.
 - The block keeps 6 ps of hold for flat chip timing. The closed block meets it at every corner (+6.0 ps at FF), and
   the recovered block, which ships, reads +5.5 ps at FF, because the recovery's hold floor is 1 ps.
-- The DRC deck ran on 44 of the die's 216 windows, as signoff chooses them, not on the whole die.
+- The DRC deck ran on 44 of the die's 216 windows in the release run, as signoff draws them; 24 more draws on the
+  recovered block passed and bring it to 179 windows. The other 37, over memories or at the die's edge, were not
+  judged.
 - The ``rtl`` check rests on 20,000 random cycles for two compare points (``config_word[30]``,
   ``config_word[31]``), not on a proof.
 - The timing models carry no OCV derate.

@@ -75,7 +75,9 @@ Open or thin in release 1.0.1:
   the recovery's hold floor is 1 ps. Sign-off's own hold limit of 0 ps is met at every corner in both modes.
 - The `rtl` check rests on 20,000 random cycles for two compare points (`config_word[30]`, `config_word[31]`), not
   on a proof.
-- The DRC deck ran on 44 of the die's 216 windows, as signoff chooses them, not on the whole die.
+- The DRC deck ran on 44 of the die's 216 windows in the release run, as signoff draws them. 24 more draws
+  (`--only drc --seed 1` to `24`) on r13's recovered block passed and bring it to 179 windows; the other 37, 27
+  over memories and ten at the die's edge, were not judged (`runs/r13_release.rst`).
 - The timing models carry no OCV derate, and every figure that rests on the memories is an estimate.
 - 23 survivors of the eight draws of mutants stay listed as weaknesses of the bench, each with a reason from
   reading the RTL; none is proved (`runs/mutant_draws.rst`, review row W2).
@@ -316,6 +318,9 @@ when one fails. Each script was seen to fail on a planted fault, and `make test-
 | `scripts/vt_shares.tcl` | `vt-shares` | SLVT at most 32% of the standard cells (taps and fill excluded). RVT at least 35% only with `VT_ECO=1`, for the leakage recovery's database | every LVT cell swapped to SLVT, and the closed database run with `VT_ECO=1` (`test-vt-shares`) |
 | `scripts/utilization.tcl` | `utilization` | a 1.5:1 core standing on its long west edge, and 52% utilization (cells and macros, taps apart) at the floorplan within one point; reports the final one | a fifth fakeram7_128x64 added to the floorplan (`test-utilization`) |
 | `scripts/clock_skew.tcl` | `clock-skew` | insertion delay and skew over every flip-flop and over the registers at the link ports and `err`, one OpenROAD session at each of SS, TT and FF with propagated clocks; fails when a port register lies further from the mean arrival than 5% of the period or 30 ps, whichever is wider | four delay cells in the clock of the register behind `rx0_ready` (`test-clock-skew`) |
+
+`scripts/drc_windows.py` is a report too: it reads which of the die's windows each output folder of signoff's
+drc check covered, and maps their union.
 
 `make clock-gates` (`scripts/clock_gate_offsets.tcl`) is a report, not a check, and gives no verdict: at SS it
 lists each clock gate's flip-flops against the free ones by their mean arrival, with extracted parasitics on a
