@@ -319,12 +319,12 @@ when one fails. Each script was seen to fail on a planted fault, and `make test-
 | `scripts/utilization.tcl` | `utilization` | a 1.5:1 core standing on its long west edge, and 52% utilization (cells and macros, taps apart) at the floorplan within one point; reports the final one | a fifth fakeram7_128x64 added to the floorplan (`test-utilization`) |
 | `scripts/clock_skew.tcl` | `clock-skew` | insertion delay and skew over every flip-flop and over the registers at the link ports and `err`, one OpenROAD session at each of SS, TT and FF with propagated clocks; fails when a port register lies further from the mean arrival than 5% of the period or 30 ps, whichever is wider | four delay cells in the clock of the register behind `rx0_ready` (`test-clock-skew`) |
 
-`scripts/drc_windows.py` is a report too: it reads which of the die's windows each output folder of signoff's
-drc check covered, and maps their union.
-
 `make clock-gates` (`scripts/clock_gate_offsets.tcl`) is a report, not a check, and gives no verdict: at SS it
 lists each clock gate's flip-flops against the free ones by their mean arrival, with extracted parasitics on a
 routed database and with the placement estimate that the clock stage balances on.
+
+`scripts/drc_windows.py` is a report too: it reads which of the die's windows each output folder of signoff's
+drc check covered, and maps their union.
 
 The constraints set no `set_max_transition -clock_path`, so no script measures the slew on clock paths. The slew
 at register clock pins is judged by `signoff` (60 ps at the typical corner).
