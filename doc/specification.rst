@@ -201,8 +201,9 @@ In skip, a marker m rejoins the link when it shows that the link's next frame is
 - m + 1 < e: the marker is stale and dropped, and the link stays in skip.
 
 Disabling a link (clearing its bit in the link enable register) moves it to off. Items that it still holds are
-dropped and counted, and a marker for e is supplied behind the last item already admitted. Enabling it moves it to
-skip with its current e, so it rejoins at its next real marker.
+dropped and counted, and a marker for e is supplied behind the last item already admitted. Enabling it after the
+window has opened moves it to skip with its current e, so it rejoins at its next real marker. Enabling it before the
+window opens moves it to sync: its earlier report no longer counts toward M, and it must report again.
 
 Frame timeout
 -------------

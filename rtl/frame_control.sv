@@ -23,7 +23,8 @@ module frame_control
   output logic [PORTS-1:0]                 readout_end
 );
 
-  // reports are counted only while the window is closed
+  // reports are counted only while the window is closed, and a disabled link
+  // loses its report, since it must report again once enabled
   logic [LINKS-1:0]       reported;
   logic [LINKS-1:0][11:0] report_value;
   logic [LINKS-1:0]       report_new;
@@ -34,7 +35,7 @@ module frame_control
     if (!reset_n) begin
       reported <= '0;
     end else begin
-      reported <= reported | report_new;
+      reported <= (reported | report_new) & link_enable;
     end
   end
 

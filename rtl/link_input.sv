@@ -265,7 +265,8 @@ module link_input
         state_next = LINK_SKIP;
       end
     end else if (enable_change) begin
-      state_next = link_enable ? LINK_SKIP : LINK_OFF;
+      // enabled before the window opens, the link must report again
+      state_next = ~link_enable ? LINK_OFF : window_seen ? LINK_SKIP : LINK_SYNC;
     end else if (substitute_timeout & take) begin
       state_next = LINK_SKIP;
     end else if (own_marker & own_request & take | sync_report | rejoin) begin

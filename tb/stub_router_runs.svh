@@ -849,6 +849,45 @@
     lo[1] = 4;
     hi[1] = 4;
     check_counters(lo, hi);
+
+    // rx2 reports frame + 50, is disabled and 30 cycles later enabled again, all before the window opens, so
+    // it returns to sync and its old report no longer counts. In the first case every link then reports
+    // frame, and the window opens at frame + 1. In the second every link but rx2 reports frame, and the
+    // window stays closed until rx2 reports again.
+    for (int c = 0; c < 2; c++) begin
+      int frame;
+      int t;
+      frame = (c == 0) ? 200 : 1000;
+      pulse_reset(2);
+      err_low_required = 1;
+      config_write(REG_TIMEOUT, 65535);
+      push_marker(2, frame + 50, COUNT_FREE, 0);
+      tag_last(2, 330 + c);
+      wait_tag(330 + c, 200);
+      config_write(REG_LINK_EN, 8'hFB);
+      config_write(REG_LINK_EN, 8'hFF);
+      rx_queue[0][rx_queue[0].size() - 2].gap = 30;
+      tag_last(0, 332 + c);
+      wait_tag(332 + c, 500);
+      wait_edges(40);
+      for (int l = 0; l < LINKS; l++) begin
+        if (c == 0 || l != 2) push_marker(l, frame, COUNT_FREE, 0);
+      end
+      if (c == 1) begin
+        t = config_read(REG_WINDOW, CHECK_EXACT, 0, 0);
+        rx_queue[0][rx_queue[0].size() - 1].gap = 300;
+        wait_ticket(t, 1000);
+        note("rx2 enabled again before the window opened and silent: the window is still closed");
+        push_marker(2, frame, COUNT_FREE, 0);
+      end
+      t = config_read(REG_WINDOW, CHECK_EXACT, frame + 1, frame + 1);
+      rx_queue[0][rx_queue[0].size() - 1].gap = 40;
+      set_start_frame(frame + 1);
+      for (int f = frame + 1; f <= frame + 3; f++) push_light_frame(f, 6, 3, 8'hFF, FATE_MUST);
+      wait_frame_done(frame + 3, 4000);
+      wait_queues_empty(1000);
+      check_counters_plain();
+    end
   endtask
 
   // configuration: registers, boundaries at their extremes, packet and protocol errors, writes during traffic
