@@ -188,13 +188,19 @@ check-flow: $(FLOW_DIR)/3_scan.odb
 check-targets: $(FLOW_DIR)/3_scan.odb
 	@CHECK_DB=$(FLOW_DIR)/3_scan.odb CHECK_FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb $(RUN) check_targets $(OPENROAD) scripts/check_targets.tcl
 
-# the flow check must fail on constraints where err's output delays name a port that does not exist
+# the flow check must fail on constraints where err's output delays name a port that does not exist, and on
+# shift constraints that hold scan_en itself at 1, which stops the clock at every clock gate
 test-check-flow: $(FLOW_DIR)/3_scan.odb
 	@sed 's/\[get_ports err\]/[get_ports error_flag]/' constraints/func.sdc >$(FLOW_DIR)/fault_func.sdc
 	@if CHECK_STAGE=3_scan CHECK_MODE=func CHECK_SDC=$(FLOW_DIR)/fault_func.sdc $(OPENROAD) flow/lib/check_flow.tcl >$(LOGS)/fault_check_flow.log 2>&1; then \
 	  echo "check_flow passed constraints that match nothing"; exit 1; \
 	fi
 	@grep "FAIL" $(LOGS)/fault_check_flow.log
+	@{ cat constraints/shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } >$(FLOW_DIR)/fault_shift.sdc
+	@if CHECK_STAGE=3_scan CHECK_MODE=shift CHECK_SDC=$(FLOW_DIR)/fault_shift.sdc $(OPENROAD) flow/lib/check_flow.tcl >$(LOGS)/fault_check_shift.log 2>&1; then \
+	  echo "check_flow passed shift constraints that stop the clock at the clock gates"; exit 1; \
+	fi
+	@grep "FAIL" $(LOGS)/fault_check_shift.log
 	@echo "check_flow failed on the broken constraints, as it must"
 
 # the target check must fail on a database with one link pin moved

@@ -10,9 +10,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # shift mode
-# scan_en is held high while the chains shift, so every scan flip-flop takes SI
-# and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high while the chains shift, so every scan flip-flop takes SI: their SE pins
+# are held at 1. The port itself stays free, with its fifth of the period outside like
+# every input, because OpenSTA passes no clock edge through a clock gate whose SE is held
+# at 1; free, it opens every gate in timing as in the circuit, and its paths to the gates
+# and to scan_out are timed. A netlist without scan flip-flops (synthesis) holds nothing.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet * -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+if {[llength $scan_enables]} {
+  set_case_analysis 1 $scan_enables
+}
 
 # drivers and loads, on the signal ports only
 set inputs [get_ports {clk rst_n scan_en scan_in[*] rx*_data[*] rx*_valid rx*_frame tx*_ready}]

@@ -20,13 +20,6 @@ foreach line [split $sdc_log \n] {
   }
 }
 
-# OpenSTA stops the clock at an ICG whose SE is held at 1, which leaves every gated register
-# unclocked in shift. Holding the scan flip-flops' SE pins instead keeps the gates open and timed.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells * -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
-}
-
 # unconstrained endpoints, unclocked registers, loops
 utl::teeStringBegin
 check_setup -verbose

@@ -18,11 +18,7 @@ read_db $::env(VIEWS_DB)
 read_spef -corner slow $::env(VIEWS_SPEF)
 read_spef -corner fast $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
-if {$mode eq "shift"} {
-  read_shift_constraints $shift_sdc
-} else {
-  read_sdc $func_sdc
-}
+read_sdc [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
 
 write_sdc -no_timestamp $stage_dir/constraints_$mode.sdc
 set source [open $stage_dir/constraints_$mode.sdc]

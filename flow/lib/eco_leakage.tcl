@@ -291,7 +291,7 @@ proc recovery_round {candidates flavour threshold} {
   return [settle]
 }
 
-# the flow's shift timing holds the flip-flops' SE pins, so they are freed again for func
+# one session holds both modes: each mode's constants are taken off before the other's are read
 proc use_mode {name} {
   if {$name eq "func"} {
     unset_case_analysis [get_pins -of_objects [get_cells * -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]

@@ -111,11 +111,11 @@ proc report_mode_timing {file mode} {
   close $report
 }
 
-# shift mode as sign-off times it: the scan flip-flops take SI, and the clock gates stay open and timed
+# shift mode after func in one session: read_sdc adds to the constraints loaded, so the
+# functional constant on scan_en is taken off before the shift constraints are read
 proc read_shift_constraints {sdc} {
-  read_sdc $sdc
   unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells * -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+  read_sdc $sdc
 }
 
 proc report_stage_timing {file} {
