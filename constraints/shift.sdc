@@ -10,13 +10,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # shift mode
-# scan_en is high while the chains shift, so every scan flip-flop takes SI: their SE pins
-# are held at 1. The port itself stays free, with its fifth of the period outside like
-# every input, because OpenSTA passes no clock edge through a clock gate whose SE is held
-# at 1; free, it opens every gate in timing as in the circuit, and its paths to the gates
-# and to scan_out are timed. A netlist without scan flip-flops (synthesis) holds nothing.
 set scan_enables [get_pins -quiet -of_objects [get_cells -quiet * -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 if {[llength $scan_enables]} {
+  # scan_en is high while the chains shift, so the scan flip-flops' SE pins are held at 1 and
+  # they take SI. The port stays free, with its budget like every input, because OpenSTA
+  # passes no clock edge through a clock gate whose SE is held at 1. A netlist without scan
+  # flip-flops (synthesis) holds nothing.
   set_case_analysis 1 $scan_enables
 }
 

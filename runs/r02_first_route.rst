@@ -189,7 +189,11 @@ and passed every check that applies::
 The project's own scripts were not run in this record. The four-state reset simulation still stands in
 signoff/pending (``reset_x``), so the block is not signed off until that script passes too.
 
-Its own extraction gave the same slack as the flow's (ns):
+Its own extraction gave the same functional slack as the flow's (ns). Its shift slack is not the flow's and
+measured less: the shift constraints that sign-off read then held ``scan_en`` at 1 on the port, which stops the
+clock at every clock gate in OpenSTA, so sign-off's shift mode timed only the flip-flops outside the gates and
+not the paths from ``scan_en`` to the gates and to ``scan_out``. The flow held the scan flip-flops' SE pins
+instead and timed all of them (+2064.4 ps above). Its hold figures are those of the functional paths:
 
 ====== ========= ========= ========= ========= ========= =========
 mode   setup SS  setup TT  setup FF  hold SS   hold TT   hold FF
