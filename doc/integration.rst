@@ -343,9 +343,12 @@ request              a header (type 2) followed by its continuation words (type 
 reply                type 2 words on tx0, ``tx0_last`` high on the last word. When port 0 is between frames
                      and both are pending, the reply goes ahead of the readout. A reply never splits a
                      readout
-packets in flight    one at a time. A header holds rx0 until the reply of the previous request is queued
-after reset          continuation words are discarded until the first header. Packets pass in every link
-                     state, so a silent link can always be disabled
+packets in flight    one at a time. A header holds rx0 until the previous request has been served, as the
+                     interface description defines it (Stub router interface, Where requests meet)
+after reset          continuation words are discarded until the first header
+link states          packets are taken in rx0's order and pass in every link state. A packet behind rx0 items
+                     held at the window gate waits with them, so a silent link that holds the window is
+                     closed by its frame timeout before such a packet can disable it
 ``err``              a register, high while any error cause is set, low after reset. Writing 1 to a cause
                      bit of register 0x00 clears it, and a cause set in the same cycle wins
 ==================== ====================================================================================

@@ -28,7 +28,8 @@ txN_ready     in    1     west   the board can take a word
 ============= ===== ===== ====== ==========================================================================
 
 A word is transferred at an edge at which valid and ready are both high. On receive, a link may offer a stub at
-most every second cycle. The block may hold ``rxN_ready`` low for any number of cycles. On transmit, once
+most every second cycle, and a sender may withdraw a word that has not been transferred. The block may hold
+``rxN_ready`` low for any number of cycles. On transmit, once
 ``txN_valid`` is high, ``txN_data``, ``txN_last`` and ``txN_valid`` hold until the word is taken. Port tx(2s + t)
 carries sector s for board slot t, and slot t carries the frames with frame number mod 2 equal to t.
 
@@ -80,15 +81,17 @@ address  name       width after reset       description
                                                 link_merge (other control words and stubs in no sector are not
                                                 counted here)
 0x20+N   substitute 16    0                 read only: substitute markers supplied for link N, those of a
-                                                disabled link included
+                                                disabled link included. A marker is counted when it passes the
+                                                window gate, or is dropped there as below the window
 0x28+P   written    16    0                 read only: stubs written into the reorder buffer of port P
 0x30+P   full       16    0                 read only: stubs of port P dropped by a full bin
 0x38     nosector   16    0                 read only: stubs in no sector, all pipelines
 ======== ========== ===== ================= ==============================================================
 
 A read of any other address returns 0, and a write to a read-only or unknown address has no effect. Both set the
-configuration cause. Unused high bits read as 0. A register write takes effect within 16 cycles of the transfer of
-its continuation word, and a read in a later packet returns the value written.
+configuration cause. Unused high bits read as 0, and bits above a register's width are ignored on a write. A
+register write takes effect within 16 cycles of its packet's start (see Where requests meet), and a read in a later
+packet returns the value written.
 
 Error causes (register 0x00):
 
@@ -109,7 +112,8 @@ Replies
 
 A register read returns one reply word (type 2) with ``txN_last`` high, the opcode in bits 61:58, the address in
 57:48, word index 0 and the data in bits 15:0. A table read returns two words with word index 0 and 1, entry bits
-63:32 and then 31:0, with ``txN_last`` on the second.
+63:32 and then 31:0, with ``txN_last`` on the second. The two words of a table-read reply may be separated by idle
+cycles. No other word comes between them.
 
 
 Where requests meet
@@ -127,15 +131,19 @@ a full bin                        the 17th and later stubs granted into a bin ar
                                   trailer and in register 0x30+P. Which stubs of the bin are kept is free.
 a table write and stubs of the    stubs admitted before the write slot read the old entry and later ones the
 same table                        new. A stub transferred before the packet header, and not held, reads the
-                                  old entry. A stub transferred 8 or more cycles after the last continuation
-                                  word reads the new one. Between those the version is free, but every stub
-                                  reads one whole entry.
+                                  old entry. A stub transferred 8 or more cycles after the packet's start
+                                  reads the new one. Between those the version is free, but every stub reads
+                                  one whole entry.
 a boundary write during traffic   as for a table write, in every pipeline. A stub is assigned by one whole
                                   set of boundaries.
 a reply and a readout on tx0      when port 0 is between frames the reply goes first. A reply never splits
                                   a readout.
-two configuration packets         served one at a time. The second header holds link 0 until the reply of
-                                  the first is queued.
+two configuration packets         served one at a time. A packet starts at the latest of three edges: the
+                                  transfer of its last word, the service of the previous request, and the
+                                  admission of a substitute marker that link 0's frame timeout inserts ahead
+                                  of it. A read is served when the last word of its reply has been
+                                  transferred on tx0, at the latest, and a write 12 cycles after its start.
+                                  A header that arrives earlier waits, holding link 0.
 a header inside a packet          the incomplete packet is abandoned with a configuration error, and the
                                   header starts a new packet.
 a counter read and an increment   the value is the counter at some cycle between the header and the reply.

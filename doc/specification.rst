@@ -176,9 +176,10 @@ sync  after reset: stubs are dropped and counted. The first marker is dropped, i
       sync behaves as skip with e = F.
 run   stubs and markers pass as described above.
 skip  after a substitute marker: every stub and every marker is dropped and counted, until a marker rejoins the
-      link (see below).
+      link (see below). Stubs of any frame and stale markers are dropped without error.
 off   the link is disabled: every receive item is accepted and dropped. The link_input supplies a marker for
-      each frame e in turn, e + 1 after it, so the link never holds a frame.
+      each frame e in turn, e + 1 after it, so the link never holds a frame. A disabled link sets neither the
+      timeout nor the protocol cause, and configuration words on rx0 are still decoded.
 ===== ======================================================================================================
 
 In run, a marker m is handled by its distance from e:
@@ -213,8 +214,8 @@ link's marker for F has not passed. It starts from zero when e becomes F. It doe
 item of that link is held inside the block (by the window, by credits, or, on link 0, by a configuration packet
 whose reply waits for tx0), so back-pressure never causes a timeout. When the count reaches the value of the frame
 timeout register, the link_input inserts a substitute marker for e behind the last item admitted from the link,
-counts it, sets the timeout cause of ``err``, and goes to skip with e + 1. A link in sync after the window has
-opened is timed in the same way, with e = F.
+counts it, sets the timeout cause of ``err``, and goes to skip with e + 1. A count at or above the value expires,
+also when the value is lowered. A link in sync after the window has opened is timed in the same way, with e = F.
 
 A link whose e is below F is timed as well, because a silent link that has fallen behind would otherwise hold the
 window for good. When its timer expires, e becomes F without a substitute marker, since the frames below F are
@@ -235,9 +236,16 @@ counted toward M. In the first cycle of the open window every link realigns: a l
 above F because its report raced the opening, goes to skip with e = F, and a link in off takes e = F, so that a
 link disabled before the window opened still supplies the marker of F.
 
-Configuration words pass from link 0 to config_decoder in every link state, so a packet can always disable a
-silent link. After reset config_decoder discards continuation words until a header arrives, because the sender may
-still hold the rest of a packet cut by the reset.
+When the frame timeout ends the wait, the window opens at edge X + T + 13, or 13 cycles after the transfer of a
+report counted later. X is the edge at which ``rst_n`` is first sampled high again (see Reset), and T is the value
+of the frame timeout register. A report transferred up to 3 cycles before the window opens counts toward M. One
+transferred in the last 2 cycles before it opens is taken without counting toward M, and its link goes to skip
+with e = F only if its e then lies above F. A later one finds its link in skip.
+
+Configuration words are taken in rx0's order and pass in every link state. A packet behind rx0 items held at the
+window gate waits with them, so a silent link that holds the window is closed by its frame timeout before such a
+packet can disable it. After reset config_decoder discards continuation words until a header arrives, because the
+sender may still hold the rest of a packet cut by the reset.
 
 
 Flow control
@@ -303,15 +311,18 @@ copied into every pipeline in the same way.
 
 A packet error abandons the packet without effect and sets the configuration cause of ``err``: an unknown opcode, a
 continuation word outside a packet or out of order, a header before the previous packet is complete, or a stub or
-marker between the words of a packet. The stub or marker is still processed. After reset, continuation words are
-discarded without error until the first header. A register write with a refused value (a boundary set with a point
-in all three sectors, a frame timeout of zero) has no effect and sets the boundary cause of ``err``.
+marker between the words of a packet. The stub or marker is still processed. A stub or marker between the words of
+a packet abandons it also while rx0 is disabled. A reserved control word between the words of a packet sets the
+protocol cause only, and the packet goes on. After reset, continuation words are discarded without error until the
+first header. A register write with a refused value (a boundary set with a point in all three sectors, a frame
+timeout of zero) has no effect and sets the boundary cause of ``err``.
 
-config_decoder serves one packet at a time. A header waits, holding link 0, until the reply of the previous
-request has been queued at tx0.
+config_decoder serves one packet at a time. A header waits, holding link 0, until the previous request has been
+served, as the interface description defines it (Stub router interface, Where requests meet).
 
 Replies leave on tx0 between frames. When port 0 is between frames and both a reply and a readout are pending,
-the reply goes first. A reply never splits a readout.
+the reply goes first. A reply never splits a readout. Without contention, a read transferred from 8 cycles before
+to 4 cycles after the marker that completes a frame of slot 0 may go before or after that frame's readout.
 
 
 Pipeline and latency
