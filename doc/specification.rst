@@ -211,8 +211,8 @@ Frame timeout
 
 Each enabled link has a timer that counts only while its expected frame e equals F, the oldest open frame, and the
 link's marker for F has not passed. It starts from zero when e becomes F. It does not count in a cycle in which an
-item of that link is held inside the block (by the window, by credits, or, on link 0, by a configuration packet
-whose reply waits for tx0), so back-pressure never causes a timeout. When the count reaches the value of the frame
+item of that link is held inside the block (by the window, by credits, or, on link 0, by a configuration header
+that waits for the previous request's service), so back-pressure never causes a timeout. When the count reaches the value of the frame
 timeout register, the link_input inserts a substitute marker for e behind the last item admitted from the link,
 counts it, sets the timeout cause of ``err``, and goes to skip with e + 1. A count at or above the value expires,
 also when the value is lowered. A link in sync after the window has opened is timed in the same way, with e = F.
