@@ -182,7 +182,8 @@ from a clean clone with an empty `HOME`, on the machine that ran r13.
 |---|---|
 | `make ci` | what CI runs |
 | `make synth`, `make floorplan`, `make place`, `make clock`, `make grt`, `make route`, `make gds` | the flow up to a stage, in `build/flow` |
-| `make check-flow`, `make check-targets` | unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies; floorplan and scan targets |
+| `make check-flow`, `make check-targets` | unconstrained endpoints, unclocked registers and unmatched constraints in both modes, each SDC read as sign-off reads it; illegal macros, unconnected supplies; floorplan and scan targets |
+| `make test-check-flow`, `make test-check-targets` | each check on a planted fault, where it must fail: an output delay on a port that does not exist, shift constraints that hold `scan_en` itself at 1 (which stops the clock at every clock gate), a moved link pin |
 | `make model` | the Murphi models of the frame protocol and the output pipeline |
 | `make views` | the hand-off views of the leakage-recovered block, in `build/flow/views` (`make views-commit` copies the text views into `views/`) |
 | `make signoff` | the flow to GDS, the leakage recovery and the views, `signoff run` on both configurations and the own scripts on both databases (`RECORD=1` records both runs, `RELEASE=1` gives them `--release`) |
@@ -231,7 +232,7 @@ build folder.
 | `stub_router.lef` | die size, the shapes of every pin, and an obstruction over each occupied layer | `write_abstract_lef -bloat_occupied_layers` |
 | `stub_router.pins` | every signal port with its direction, edge, layer, centre and size in um, counterclockwise from the north end of the west edge | `flow/lib/abstract.tcl` |
 | `stub_router_SS.lib`, `stub_router_TT.lib`, `stub_router_FF.lib` | timing model at each corner, with the die area and `VDD` and `VSS` as pg_pin groups | `write_timing_model`, one OpenROAD session a corner, then `scripts/liberty_view.py` |
-| `stub_router_func.sdc`, `stub_router_shift.sdc` | constraints of each mode with the reference register of the port budgets written out, so that they read without the `sdc.tcl` of `signoff` | `write_sdc` after `constraints/func.sdc`, or after `constraints/shift.sdc` read as the flow reads it, one session a mode with both sign-off corners loaded |
+| `stub_router_func.sdc`, `stub_router_shift.sdc` | constraints of each mode with the reference register of the port budgets written out, so that they read without the `sdc.tcl` of `signoff` | `write_sdc` after `constraints/func.sdc` or `constraints/shift.sdc`, one session a mode with both sign-off corners loaded |
 | `stub_router.v` | final netlist without fill and tap cells | `write_verilog` |
 | `stub_router.spef` | extracted parasitics | copy of `6_final.spef` |
 | `stub_router.gds` | streamed layout | copy of `eco/7_eco.gds` |
