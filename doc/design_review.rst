@@ -7,9 +7,11 @@ concrete cases through it and recomputing its budgets. A second reading of the p
 frame protocol (P1 to P5), the protocol models found three more (X1 to X3), and a probe of the testbench found one
 weakness (W1), which a later bench run showed to be the input limit of the burst it was seen in. Draws of mutants
 other than sign-off's default one later showed a second weakness of the bench (W2), and one run of the stronger
-bench found a fault of the crossbar's round robin (W3), which was fixed in the RTL. Every other
-finding was fixed in the plan or the specification before or while the RTL was written. The last column names the
-testbench run (``+test=NAME``) or the implementation run that covers it.
+bench found a fault of the crossbar's round robin (W3), which was fixed in the RTL. A case worked against the
+resynchronization later found that a link disabled and enabled again before the window opened kept its old report
+(W4), which was also fixed in the RTL. Every other finding was fixed in the plan or the specification before or
+while the RTL was written. The last column names the testbench run (``+test=NAME``) or the implementation run that
+covers it.
 
 ========= ============================================================== ======== ============================================================== ==================================
 finding   failing case                                                   severity fix                                                            covered by
@@ -86,6 +88,13 @@ W3        A run of the stronger bench, with every link sending stubs     serious
           of their 160 stubs while rx0 to rx3 sent all 160. After a
           grant on a pipeline's first output the pointer stopped one
           output short of the next pipeline.
+W4        A link that reported B + 50 and was disabled and enabled again serious  A disabled link loses its report, and a link enabled before    ``disable`` (both cases, at
+          before the window opened kept its report, which counted again           the window opens returns to sync and must report again (commit PIPELINES = 2 and 4), r14 and r15
+          once it was enabled, and went to skip, so it never reported             ``13a75e0``). The specification says so under Link states.
+          again. When the other links reported B, the window opened at B
+          + 51, and frames B + 1 to B + 50 of every link were dropped
+          below it. With the link silent instead, the window opened at
+          once.
 ========= ============================================================== ======== ============================================================== ==================================
 
 
@@ -96,7 +105,8 @@ Closure and hand-off findings
 Reading the closed block of run r03 and its leakage recovery (run r04) gave eleven more findings, five on sign-off
 (C1 to C5) and six on the hand-off (H1 to H6). Run r05, one ``make signoff RECORD=1`` from a clean clone, gave two
 more (C6, C7), run r07 one (C8), the rework of r07's routed database one (C9), run r10, the first build
-after the crossbar fix, one (C10), and the record run r12 of release 1.0.1 one (C11), which is open.
+after the crossbar fix, one (C10), the record run r12 of release 1.0.1 one (C11), which is open, and a reading of
+the shift constraints against the clock gates one (C12).
 
 ========= ============================================================== ======== ============================================================== ==================================
 finding   case                                                           severity fix                                                            covered by
@@ -146,6 +156,12 @@ C11       The clock tree of release 1.0.1 (r12, r13) spreads over 48.9   minor  
                                                                                   tree for late gates, and extraction moves them by -26.9 to
                                                                                   +9.8 ps. Balancing on extracted parasitics was not tried; the
                                                                                   row stays open.
+C12       Sign-off read shift mode with ``scan_en`` held at 1 on the     serious  ``constraints/shift.sdc`` holds the scan flip-flops' SE pins   CI (``check-flow``,
+          port. OpenSTA passes no clock edge through a clock gate whose           at 1 and leaves ``scan_en`` free with its budget, so sign-off, ``test-check-flow``), r14 and r15
+          SE is held at 1, so the 5,127 of r13's 9,420 flip-flops that            the flow and the views read one file. The flow check reads it  in shift mode
+          sit behind gates were not timed in shift, nor were the paths            as sign-off does and fails on the port held at 1
+          from ``scan_en`` to the gates and to ``scan_out``. The flow             (``test-check-flow``).
+          timed shift from a replacement of its own.
 H1        The views were written from the closed block, not the          serious  ``make views`` reads ``eco/7_eco``. Its parasitics are those   r05 views
           recovered database that ships.                                          of ``6_final``, since the recovery keeps every wire.
 H2        No pin file was handed over.                                   minor    ``stub_router.pins`` lists every signal port with direction,   ``make test-views``
