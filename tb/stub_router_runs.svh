@@ -206,6 +206,27 @@
     note($sformatf("port 3 wrote %0.4f stubs per cycle with sectors 0 and 2 oversubscribed too", mixed));
     if (written != 96) fail($sformatf("port 3 wrote %0d stubs of the three-sector burst, expected 96", written));
     if (mixed < 0.95) fail($sformatf("port 3 wrote %0.4f stubs per cycle with sectors 0 and 2 oversubscribed too, below one write per cycle", mixed));
+
+    // stubs in the overlap of sectors 0 and 1 from one pair of links, which share a pipeline whatever PIPELINES
+    // is: the pipeline presents sector 0 on one output and sector 1 on the other, so both ports of the slot
+    // write in every cycle. Links 0 and 1 send in one frame, links 6 and 7 in the next.
+    for (int k = 0; k < 2; k++) begin
+      int frame;
+      frame = first + 6 + k;
+      for (int l = 0; l < LINKS; l++) begin
+        if (l / 2 == 3 * k) begin
+          for (int j = 0; j < 24; j++) push_stub(l, new_stub(l, frame, j % BINS, 3, FATE_MUST), 0, 2, TAG_BURST);
+        end
+        push_marker(l, frame, COUNT_NONE, 0);
+      end
+      wait_frame_done(frame, 8000);
+      for (int p = frame & 1; p < 4; p += 2) begin
+        mixed = burst_rate(frame, p, TAG_BURST, 2, written, span);
+        if (written != 48) fail($sformatf("port %0d wrote %0d stubs of the overlap burst, expected 48", p, written));
+        if (mixed < 0.95)
+          fail($sformatf("port %0d wrote %0.4f stubs per cycle from one pipeline's stubs in sectors 0 and 1, below one write per cycle", p, mixed));
+      end
+    end
     check_counters_plain();
   endtask
 

@@ -72,7 +72,9 @@ Open or thin in release 1.0.1:
 
 - The block aims to keep 6 ps of hold for flat chip timing, where its hold may read worse than alone. The closed
   block meets it at every corner (+6.0 ps at FF), but the recovered block, which ships, reads +5.5 ps at FF, since
-  the recovery's hold floor is 1 ps. Sign-off's own hold limit of 0 ps is met at every corner in both modes.
+  the recovery's hold floor is 1 ps. Sign-off's own hold limit of 0 ps is met at every corner in both modes, but
+  its shift mode held `scan_en` at 1 on the port and so left the 5,127 flip-flops behind clock gates untimed there
+  (review row C12). The flow's own shift timing covered them.
 - The `rtl` check rests on 20,000 random cycles for two compare points (`config_word[30]`, `config_word[31]`), not
   on a proof.
 - The DRC deck ran on 44 of the die's 216 windows in the release run, as signoff draws them. 24 more draws
@@ -135,7 +137,8 @@ Open or thin in release 1.0:
 - The block aims to keep 6 ps of hold for flat chip timing, where its hold may read worse than alone. The closed
   block meets it at SS and FF but reads 5.8 ps at TT, and the recovered block, which ships, reads 5.2 ps at
   FF, since the recovery's hold floor is 1 ps (a 6 ps floor was tried on r08c and did not settle). Sign-off's own
-  hold limit of 0 ps is met at every corner in both modes.
+  hold limit of 0 ps is met at every corner in both modes, but its shift mode left the flip-flops behind clock
+  gates untimed, as in release 1.0.1 (review row C12).
 - The `rtl` check rests on 20,000 random cycles for two compare points (`config_word[30]`, `config_word[31]`), not
   on a proof.
 - The DRC deck ran on 44 of the die's 216 windows, as signoff chooses them, not on the whole die.
@@ -204,13 +207,13 @@ specification fixes them. It has twelve runs, named by `+test=NAME`.
 |---|---|
 | `workload` | one stub per link every five cycles over eight frames across the wrap of the frame number, a fifth of them in an overlap; the link rate and drops, and the activity for power |
 | `sector_order` | the same with each crossing sent in azimuth order |
-| `burst` | 128 stubs of one frame for port 0 at the links' top rate; the port's write rate |
+| `burst` | 128 stubs of one frame for port 0 at the links' top rate; the port's write rate. Then overlap bursts, one port against busy sectors, and one pair of links at a time with every stub in sectors 0 and 1, where both ports of the slot must write in every cycle |
 | `latency` | one stub in an otherwise empty frame; pin to reorder buffer in cycles |
 | `backpressure` | random, toggling and bursty `txN_ready`, `tx0_ready` held low in a readout and behind replies |
 | `reset` | skewed links cut by a reset inside a packet, then a reset after which rx7 stays silent |
 | `reset_min` | one-edge resets at power-up, in mid-traffic and twice in a row |
 | `silent_link` | a link silent for eight frames, a skipped and a repeated marker, a skip of exactly eight frames |
-| `disable` | a silent link disabled and `err` cleared, a busy link disabled in a burst and enabled again, a link disabled before the window opens |
+| `disable` | a silent link disabled and `err` cleared, a busy link disabled in a burst and enabled again, a link disabled before the window opens, and a link that reported, was disabled and enabled again before the window opened, which must report again |
 | `config` | registers, boundaries at their extremes, packet and protocol errors and writes during traffic; then table reads from all four tables alternating between the pipelines and during traffic, rx0 stubs of all 64 modules between packets, every opcode, the frame timeout with each single bit, read-only and unknown addresses, stubs in no sector, and every counter read back in a crossed order |
 | `full_bins` | overfull bins; then sparse frames over every pair of bins and empty frames on every port, full-bin drops of 16 to 272 in one frame, both pipelines at full rate on each port in turn, one buffer entry at two heads, every order of frame completion, reorder buffers read after long idle periods, and a reset with full queues |
 | `link_states` | every link state and transition on every link: the window opened by timeout at frames 0x7FF, 0xFFF and 0x0FF with links that jump, catch up or never report, marker jumps of 1 to 257 frames, frame timeouts of 33 and 2,049 cycles, disable and enable from sync, run and skip, a stale marker and a stub of the wrong frame on each link alone, markers racing the expiry of the timer, and reports racing the opening of the window |
