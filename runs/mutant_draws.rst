@@ -159,3 +159,34 @@ seed 31  108: the settling count after a register write has its   The settling p
          bit 1 inverted (configuration decoder)                   write has 16 cycles to take effect, and the next packet's
                                                                   latency is not fixed.
 ======== ======================================================== ==========================================================
+
+Draws on the RTL of release 1.0.2
+=================================
+
+The RTL change of commit ``13a75e0`` (review row W4) changed the text of two expressions in ``frame_control`` and
+``link_input``, and with it sign-off's draws. On that commit the default draw gave 29 of 30 and 20 of 20 in CI,
+and seed 1 gave 27 of 30 (2 proved equivalent, 1 set aside) and 20 of 20. Seed 1 had drawn a new survivor, mutant
+32 in ``output_buffer``: pipeline 0 never presents sector 1 on its second output while sector 0 has a head. Every
+run that loaded ports 0 and 2 together did so from both pipelines, and the other pipeline kept both ports busy.
+Commit ``f3f0727`` added to ``burst`` stubs in the overlap of sectors 0 and 1 from one pair of links at a time
+(links 0 and 1, then 6 and 7, which share a pipeline whatever PIPELINES is). Both ports of the slot must then
+write at 0.95 stubs per cycle or more. The RTL writes 48 stubs in 50 edges at PIPELINES = 2 and in 48 at
+PIPELINES = 4, and the mutant, applied by hand to pipeline 0 alone, writes them in 96 edges on both ports.
+
+Every draw was run again on ``f3f0727``:
+
+=============== ============================================ ====================================== =======
+draw            all (bar 85%)                                control (bar 70%)                      verdict
+=============== ============================================ ====================================== =======
+default         29 of 30 (1 proved equivalent)               20 of 20 (1 proved equivalent)         pass
+seed 1          28 of 30 (2 proved equivalent, 1 set aside)  20 of 20 (2 proved equivalent)         pass
+seed 2          28 of 30 (3 proved equivalent)               17 of 20 (1 proved equivalent)         pass
+seed 3          29 of 30                                     20 of 20                               pass
+seed 7          26 of 30 (1 proved equivalent, 1 set aside)  19 of 20                               pass
+seed 19         29 of 30 (3 proved equivalent)               20 of 20 (1 proved equivalent)         pass
+seed 31         27 of 30 (4 proved equivalent)               17 of 20                               pass
+seed 53         28 of 30 (1 proved equivalent)               20 of 20 (1 proved equivalent)         pass
+=============== ============================================ ====================================== =======
+
+The figures equal those of ``f5b9e23``, and the 23 survivors are the mutants listed above. The default draw's
+survivor, the same mutant, is numbered 25 in this draw in place of 24.
