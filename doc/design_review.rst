@@ -148,14 +148,15 @@ C10       Run r10 missed the 19,500 um2 outline goal with a 114.48 x     serious
           macros against 9,791.7, and rounding the die width to the 0.54          x 170.91 um at 52.0% for r10's netlist.                        170.91 um (19,473.5 um2),
           um grid then took the next step, with the core at 51.5%.                                                                               ``goals`` passes on both
                                                                                                                                                  configurations
-C11       The clock tree of release 1.0.1 (r12, r13) spreads over 48.9   minor    None in release 1.0.1; setup and hold are met, and the port    r12 and r13, clock-skew script at
-          ps at SS, against 21.9 ps in r09, with four flip-flops less on          registers stay within 7.4 ps of the mean, under the 50 ps bar. SS, TT and FF; ``make clock-
-          the same die. The flip-flops on free leaves arrive from 207.6           ``make clock-gates`` on r13 found the cause: the clock stage   gates`` on r13
-          to 215.6 ps; every one before 195 ps or after 220 ps is behind          balances gates on the placement estimate, which left them at   (``r13_release.rst``)
-          a clock gate.                                                           -13.2 to +23.0 ps of the free mean and never delays the free
-                                                                                  tree for late gates, and extraction moves them by -26.9 to
-                                                                                  +9.8 ps. Balancing on extracted parasitics was not tried; the
-                                                                                  row stays open.
+C11       The clock tree of release 1.0.1 (r12, r13) spreads over 48.9   minor    None in release 1.0.1 or 1.0.2; setup and hold are met, and    r12, r13 and r14, clock-skew
+          ps at SS, against 21.9 ps in r09, with four flip-flops less on          the port registers stay within 7.4 ps of the mean, under the   script at SS, TT and FF; ``make
+          the same die. The flip-flops on free leaves arrive from 207.6           50 ps bar. ``make clock-gates`` on r13 found the cause: the    clock-gates`` on r13
+          to 215.6 ps; every one before 195 ps or after 220 ps is behind          clock stage balances gates on the placement estimate, which    (``r13_release.rst``)
+          a clock gate.                                                           left them at -13.2 to +23.0 ps of the free mean and never
+                                                                                  delays the free tree for late gates, and extraction moves them
+                                                                                  by -26.9 to +9.8 ps. Balancing on extracted parasitics was not
+                                                                                  tried; the row stays open. The tree of release 1.0.2 (r14)
+                                                                                  spreads over 35.5 ps with no change to the clock stage.
 C12       Sign-off read shift mode with ``scan_en`` held at 1 on the     serious  ``constraints/shift.sdc`` holds the scan flip-flops' SE pins   CI (``check-flow``,
           port. OpenSTA passes no clock edge through a clock gate whose           at 1 and leaves ``scan_en`` free with its budget, so sign-off, ``test-check-flow``), r14 and r15
           SE is held at 1, so the 5,127 of r13's 9,420 flip-flops that            the flow and the views read one file. The flow check reads it  in shift mode
