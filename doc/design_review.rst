@@ -156,7 +156,8 @@ C11       The clock tree of release 1.0.1 (r12, r13) spreads over 48.9   minor  
                                                                                   delays the free tree for late gates, and extraction moves them
                                                                                   by -26.9 to +9.8 ps. Balancing on extracted parasitics was not
                                                                                   tried; the row stays open. The tree of release 1.0.2 (r14)
-                                                                                  spreads over 35.5 ps with no change to the clock stage.
+                                                                                  spreads over 35.5 ps with no change to the clock stage, its
+                                                                                  gates at -16.0 to +19.5 ps of the free mean.
 C12       Sign-off read shift mode with ``scan_en`` held at 1 on the     serious  ``constraints/shift.sdc`` holds the scan flip-flops' SE pins   CI (``check-flow``,
           port. OpenSTA passes no clock edge through a clock gate whose           at 1 and leaves ``scan_en`` free with its budget, so sign-off, ``test-check-flow``), r14 and r15
           SE is held at 1, so the 5,127 of r13's 9,420 flip-flops that            the flow and the views read one file. The flow check reads it  in shift mode

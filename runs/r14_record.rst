@@ -140,6 +140,16 @@ FF        recovered  110.6 to 131.4 ps (121.3)     20.8 ps  120.7 to 123.1 ps   
 ========= ========== ============================= ======== ========================== ==================
 
 The tree spreads over 35.5 ps at SS against r13's 48.9 ps. No change was made to the clock stage, so review row
-C11 stays open; ``make clock-gates`` was not run on this build.
+C11 stays open. The clock-gate report (``scripts/clock_gate_offsets.tcl`` at SS, as ``make clock-gates`` runs it)
+on the closed block, after the run::
+
+    SS, extracted: 4293 free flip-flops, 213.0 to 218.4 ps (mean 216.1)
+    SS, estimated: 4293 free flip-flops, 320.8 to 342.6 ps (mean 330.2)
+    SS, extracted: 97 gates, their flip-flops' mean from -16.0 to +19.5 ps of the free mean
+    SS, estimated: 97 gates, their flip-flops' mean from -10.6 to +16.2 ps of the free mean
+
+The gates lie closer to the free mean than in r13 (-28.1 to +20.7 ps extracted, -13.2 to +23.0 ps estimated), on
+both parasitics, so this placement left the clock stage's balance less to correct. Why it did was not
+investigated.
 
 The picture of the recovered block is ``runs/pictures/r14_units.png``.
