@@ -149,7 +149,6 @@ on the closed block, after the run::
     SS, estimated: 97 gates, their flip-flops' mean from -10.6 to +16.2 ps of the free mean
 
 The gates lie closer to the free mean than in r13 (-28.1 to +20.7 ps extracted, -13.2 to +23.0 ps estimated), on
-both parasitics, so this placement left the clock stage's balance less to correct. Why it did was not
-investigated.
+both parasitics. Why was not investigated.
 
 The picture of the recovered block is ``runs/pictures/r14_units.png``.
