@@ -8,11 +8,13 @@ the quadrant's link block, because every receive and transmit link has its pins 
 over from the leakage-recovered database (``eco/7_eco`` of the flow folder), which has the placement, wiring and
 pins of the closed block.
 
-Every figure names the run that gave it. Run r13 is the release run of release 1.0.1: one ``make signoff
-RELEASE=1`` from a clean clone of commit ``24fb29c`` built the closed block, its leakage recovery and these views,
-and ``signoff run --release`` passed on both. Release 1.0.1 is release 1.0 with a fix of the crossbar's round robin
-and a floorplan rule that keeps release 1.0's die; its record run r12 wrote the committed views. Run r09 was the
-release run of release 1.0 (commit ``66debe1``), and r08, r08b and r08c the runs before it. The memories
+Every figure names the run that gave it. Run r15 is the release run of release 1.0.2: one ``make signoff
+RELEASE=1`` from a clean clone of commit ``50a87d2`` built the closed block, its leakage recovery and these views,
+and ``signoff run --release`` passed on both. Release 1.0.2 is release 1.0.1 with a fix of the resynchronization
+(a link disabled and enabled again before the window opens must report again) and shift constraints that time
+every flip-flop; its record run r14 wrote the committed views. Run r13 was the release run of release 1.0.1
+(commit ``24fb29c``, a fix of the crossbar's round robin), r09 that of release 1.0 (commit ``66debe1``), and r08,
+r08b and r08c the runs before it. The memories
 (fakeram7_128x64, fakeregfile_128x64) have a typical timing view only, which sign-off uses at every corner with a
 10% derate, so every figure that rests on them is marked as an estimate.
 
@@ -20,6 +22,10 @@ release run of release 1.0 (commit ``66debe1``), and r08, r08b and r08c the runs
 run   database   sign-off                  setup slack, SS     hold slack, FF  hold slack,   standard cells
                                                                                SS
 ===== ========== ========================= =================== =============== ============= ==============
+r15   6_final    SIGNOFF PASS, 29 checks,  +15.3 ps, estimate  +5.6 ps,        +8.4 ps,      51,781
+                 release                                       estimate        estimate
+r15   eco/7_eco  SIGNOFF PASS, 31 checks,  +10.1 ps, estimate  +5.4 ps,        +20.2 ps,     51,781
+                 release                                       estimate        estimate
 r13   6_final    SIGNOFF PASS, 29 checks,  +19.2 ps, estimate  +6.0 ps,        +12.4 ps,     51,467
                  release                                       estimate        estimate
 r13   eco/7_eco  SIGNOFF PASS, 31 checks,  +9.6 ps, estimate   +5.5 ps,        +16.7 ps,     51,467
@@ -41,8 +47,11 @@ r08c  eco/7_eco  five checks only, all     +10.0 ps, estimate  +5.2 ps,        +
 ===== ========== ========================= =================== =============== ============= ==============
 
 Slack is in functional mode with extracted parasitics and 5% OCV. Hold at TT, which the table leaves out, is
-+8.7 ps on r13's closed block and +13.2 ps on its recovered block (r09: +5.8 and +8.6 ps); shift mode reads the
-same hold. Rows r09 to r08c are release 1.0. Run r08c is commit ``527d57f``, whose routed Vt stage also moves the
++7.7 ps on r15's closed block and +13.0 ps on its recovered block (r13: +8.7 and +13.2 ps; r09: +5.8 and +8.6 ps).
+In r15 shift mode reads the same hold as functional mode at every corner, with every flip-flop timed, and its
+setup slack at SS is +2,047.9 ps after recovery (``scan_en`` to ``scan_out[6]``). Sign-off's shift mode in r13
+and before held ``scan_en`` at 1, which stops the clock at every clock gate, so it did not time the flip-flops
+behind the gates. Rows r09 to r08c are release 1.0. Run r08c is commit ``527d57f``, whose routed Vt stage also moves the
 launching flip-flops of seven scan inputs to RVT, rerun from r08's routed database with the recovery of
 ``b85095f``. Only six checks were run on its closed block (``slack``, ``electrical``, ``routing``, ``lvs``,
 ``drc``, ``clocks``) and five on its recovered block (``slack``, ``electrical``, ``frozen``, ``lvs``,
@@ -54,9 +63,10 @@ Views
 
 ``make views`` reads ``eco/7_eco.odb`` and writes every view into ``views/`` of the flow folder. The text views are
 committed under ``views/`` at the top of the repository, each with a first line naming its generator. They were
-written by the build of the record run r12, and the release run r13 wrote the same seven files byte for byte, which
+written by the build of the record run r14, and the release run r15 wrote the same seven files byte for byte, which
 its ``rebuilt`` check confirmed. Their LEF and pin file equal release 1.0's; their timing models and constraints
-differ, as the netlist and the clock tree did. The netlist, parasitics and stream are build products and are not
+differ, as the netlist and the clock tree did. The shift constraints hold the scan flip-flops' SE pins at 1 by
+name and give ``scan_en`` its budget like every input. The netlist, parasitics and stream are build products and are not
 committed.
 
 =============== =================================== ==================================================== =========
@@ -79,7 +89,7 @@ layout          ``stub_router.gds``                 stream of ``eco/7_eco``     
 =============== =================================== ==================================================== =========
 
 The leakage recovery swaps cells between Vt flavours of one footprint and keeps every wire and via, which the
-``frozen`` check of runs r08, r08b, r09 and r13 confirmed, so the closed block's SPEF describes the recovered block. The
+``frozen`` check of runs r08, r08b, r09, r13 and r15 confirmed, so the closed block's SPEF describes the recovered block. The
 supplies are straps of the block's grid and stand in the LEF only, not in the pin file.
 
 The timing models are written without the constraints' port drivers and loads, so the chip's own drivers and loads
@@ -96,6 +106,7 @@ Outline and pins
 ===== ======================= ======================= ========================================
 run   die                     core                    pins
 ===== ======================= ======================= ========================================
+r15   113.94 x 170.91 um      111.78 x 168.75 um      704 (702 signal ports, ``VDD``, ``VSS``)
 r13   113.94 x 170.91 um      111.78 x 168.75 um      704 (702 signal ports, ``VDD``, ``VSS``)
 r09   113.94 x 170.91 um      111.78 x 168.75 um      704 (702 signal ports, ``VDD``, ``VSS``)
 ===== ======================= ======================= ========================================
@@ -173,6 +184,9 @@ corner  run     insertion, all           mean       port registers (683)     fur
                 flip-flops                                                   register from
                                                                              the mean
 ======= ======= ======================== ========== ======================== ==================
+SS      r15     200.0 to 235.5 ps        216.5 ps   213.7 to 217.7 ps        2.8 ps
+TT      r15     142.6 to 168.8 ps        155.4 ps   154.0 to 156.9 ps        1.5 ps
+FF      r15     110.6 to 131.4 ps        121.3 ps   120.7 to 123.1 ps        1.7 ps
 SS      r13     183.8 to 232.7 ps        208.1 ps   208.1 to 215.4 ps        7.4 ps
 TT      r13     131.1 to 167.2 ps        149.2 ps   149.9 to 155.2 ps        6.0 ps
 FF      r13     101.7 to 130.7 ps        116.6 ps   117.7 to 121.7 ps        5.2 ps
@@ -183,11 +197,11 @@ FF      r09     122.0 to 135.5 ps        130.0 ps   130.5 to 134.3 ps        4.3
 
 Insertion is measured from the ``clk`` pin to each flip-flop's clock pin, midway between early and late arrival,
 with propagated clocks and extracted parasitics, by ``scripts/clock_skew.tcl`` (one OpenROAD session a corner), on
-the recovered blocks of runs r13 (9,420 flip-flops, release 1.0.1) and r09 (9,424, release 1.0). The closed blocks
-read within 0.1 ps of these, since no recovery swaps a cell that drives a clock, and r12 gave r13's figures. The
-release 1.0.1 tree is 23 ps shorter at the mean and spreads over 48.9 ps at SS against 21.9 ps, between branches
-behind clock gates and free ones (review row C11); the port registers stay within 7.4 ps of the mean, which the
-chip's budgets use.
+the recovered blocks of runs r15 (9,420 flip-flops, release 1.0.2), r13 (9,420, release 1.0.1) and r09 (9,424,
+release 1.0). The closed blocks read within 0.1 ps of these, since no recovery swaps a cell that drives a clock,
+and r14 gave r15's figures. The release 1.0.2 tree is 14.5 ps shorter at the mean than release 1.0's and spreads
+over 35.5 ps at SS against 21.9 ps (48.9 ps in release 1.0.1), between branches behind clock gates and free ones
+(review row C11); the port registers stay within 2.8 ps of the mean, which the chip's budgets use.
 The port registers are the flip-flops behind every link input and ahead of every link output and ``err``. The memories' view enters these figures only as the load of
 their clock pins, each of which has a buffer of its own.
 
@@ -217,7 +231,7 @@ after reset         ``txN_valid`` stays low until the first word after reset (a 
 ``txN_data`` is a data register and is not reset, so it is undefined while ``txN_valid`` is low. The tables and
 reorder buffers are not reset either, and the tables must be written through rx0 after power-up.
 
-The four-state simulation of the synthesized netlist and of both final netlists (runs r08, r09 and r13) found no control output
+The four-state simulation of the synthesized netlist and of both final netlists (runs r08, r09, r13 and r15) found no control output
 unknown from edge R + 2 to R + 501, with every flip-flop and memory starting unknown and ``rst_n`` low at three edges.
 
 
@@ -228,22 +242,25 @@ The block has eight chains of SDFH flip-flops, stitched by location after global
 the scan input of every flip-flop and is also the test enable of every clock gate, so the chip holds it low in
 function. The functional constraints fix it by case analysis, and no timing model has an arc from it. In shift
 mode every clock gate is open, the memories' write enables are held off, and every port has 1000 ps (20% of the
-5 ns period) outside the block. The memories are not on the chains.
+5 ns period) outside the block. The shift constraints hold the scan flip-flops' SE pins at 1 and leave ``scan_en``
+free, so its paths to the clock gates, the memories' write enables and ``scan_out`` are timed against that budget
+(r15, after recovery: +2,047.9 ps of setup at SS to ``scan_out[6]``, +2,792.4 ps to a clock gate's test
+enable). The memories are not on the chains.
 
-===== ======== ====================== ================================= ==================================
-run   chains   flip-flops per chain   shift                             polarity
-===== ======== ====================== ================================= ==================================
-r13   8        1,177 on chains 0, 2,  200 MHz, every chain returns its  ``scan_out[c]`` is ``scan_in[c]``
-               4 and 6, 1,178 on      pattern after exactly its length  after the chain's length, inverted
-               chains 1, 3, 5 and 7                                     on chains 0, 2, 4 and 6, not
-               (9,420 in all)                                           inverted on 1, 3, 5 and 7
-r09   8        1,178 (9,424 in all)   200 MHz, every chain returns its  ``scan_out[c]`` is ``scan_in[c]``
-                                      pattern after exactly its length  after 1,178 cycles, not inverted
-===== ======== ====================== ================================= ==================================
+========= ======== ====================== ================================= ==================================
+run       chains   flip-flops per chain   shift                             polarity
+========= ======== ====================== ================================= ==================================
+r15, r13  8        1,177 on chains 0, 2,  200 MHz, every chain returns its  ``scan_out[c]`` is ``scan_in[c]``
+                   4 and 6, 1,178 on      pattern after exactly its length  after the chain's length, inverted
+                   chains 1, 3, 5 and 7                                     on chains 0, 2, 4 and 6, not
+                   (9,420 in all)                                           inverted on 1, 3, 5 and 7
+r09       8        1,178 (9,424 in all)   200 MHz, every chain returns its  ``scan_out[c]`` is ``scan_in[c]``
+                                          pattern after exactly its length  after 1,178 cycles, not inverted
+========= ======== ====================== ================================= ==================================
 
-The shift was simulated on both routed databases of runs r08, r09 and r13 with Icarus and the kit's cell models
+The shift was simulated on both routed databases of runs r08, r09, r13 and r15 with Icarus and the kit's cell models
 (``scripts/scan_shift.sh``). From run r05 on, each chain reaches its ``scan_out`` pin through an AND gate with
-``scan_en``, so ``scan_out`` is low in function. The four-state reset checks of r09 and r13 found every control output and
+``scan_en``, so ``scan_out`` is low in function. The four-state reset checks of r09, r13 and r15 found every control output and
 ``scan_out`` known from edge R + 2 in the synthesized netlist and in both final netlists.
 
 
@@ -272,12 +289,15 @@ over the memories), and rails on M1 and M2.
 
 Sign-off fed each net over its M7 pins, which span the straps' whole length, so the block's static drop below is
 its own share. The chip grid's drop to those pins adds to it, and so does the drop along an M7 strap between two M8
-crossings. If the chip holds 2% per rail from its supply to the cells, its grid may drop at most 0.59% (about
-4.1 mV at 0.7 V) at the block's pins with release 1.0.1's 1.41% (r13); release 1.0's 1.27% left 0.73%.
+crossings. If the chip holds 2% per rail from its supply to the cells, its grid may drop at most 0.75% (about
+5.3 mV at 0.7 V) at the block's pins with release 1.0.2's 1.25% (r15); release 1.0.1's 1.41% left 0.59% and
+release 1.0's 1.27% left 0.73%.
 
 ===== ========== ======================= ======================= ============ ======================= ==========
 run   database   static drop, ``VDD``    static drop, ``VSS``    limit        power for the analysis  basis
 ===== ========== ======================= ======================= ============ ======================= ==========
+r15   6_final    1.25% (8.73 mV)         1.13% (7.92 mV)         2% per rail  91.12 mW                estimate
+r15   eco/7_eco  1.24% (8.70 mV)         1.13% (7.90 mV)         2% per rail  90.59 mW                estimate
 r13   6_final    1.24% (8.69 mV)         1.41% (9.89 mV)         2% per rail  91.18 mW                estimate
 r13   eco/7_eco  1.24% (8.67 mV)         1.41% (9.87 mV)         2% per rail  90.66 mW                estimate
 r09   6_final    1.06% (7.43 mV)         1.27% (8.9 mV)          2% per rail  91.16 mW                estimate
@@ -290,6 +310,8 @@ r08   eco/7_eco  1.06% (7.42 mV)         1.27% (8.87 mV)         2% per rail  90
 run   database      power at TT, workload        leakage at TT,       of which         of which
                                                  whole block          standard cells   memories
 ===== ============= ============================ ==================== ================ ==========
+r15   6_final       91.12 mW                     1,354.7 uW           65.5 uW          1,289.0 uW
+r15   eco/7_eco     90.59 mW                     1,312.0 uW           23.1 uW          1,289.0 uW
 r13   6_final       91.18 mW                     1,354.4 uW           65.3 uW          1,289.0 uW
 r13   eco/7_eco     90.66 mW                     1,312.4 uW           23.5 uW          1,289.0 uW
 r09   6_final       91.16 mW                     1,354.6 uW           65.4 uW          1,289.0 uW
@@ -302,7 +324,8 @@ r08b  eco/7_eco     90.64 mW                     1,312.1 uW           23.2 uW   
 Every figure of both tables is an estimate. The power of the sustained workload counts 2.5 mW for each table and
 3 mW for each reorder buffer (28 mW in all) as the memories' stated power, and their leakage comes from their
 typical view. The power at the workload and the drop are sign-off's; the leakage figures were read by the
-recovery stage on each database. Four instances take about 362.6 mW at the workload (r13, and r09 alike).
+recovery stage on each database. Four instances take about 362.3 mW at the workload (r15; 362.6 mW in r13 and
+r09).
 
 
 Routing and keep-out
@@ -361,11 +384,12 @@ status logic. Its output budget is in the interface description (Stub router int
 What these notes rest on
 ========================
 
-The figures of release 1.0.1 come from the record of its release run r13 (its sign-off reports, the stage logs and
-the own scripts) and, for the views, from the record run r12. Those of release 1.0 come from the records of runs r09
+The figures of release 1.0.2 come from the record of its release run r15 (its sign-off reports, the stage logs and
+the own scripts) and, for the views, from the record run r14. Those of release 1.0.1 come from the record of its
+release run r13 and, for the views, from the record run r12. Those of release 1.0 come from the records of runs r09
 and r08 and from the sign-off run, stage logs and own scripts of r08b on the recovery of commit ``b85095f``. The
 power straps were read from the final DEF and the abstract of run r02, and their positions follow from the power
-setup, whose offset and pitch place the same 11 straps per net on the die of r08, r09 and r13, which is the same
+setup, whose offset and pitch place the same 11 straps per net on the die of r08, r09, r13 and r15, which is the same
 113.94 x 170.91 um. The halo rests on the block's core margin, its own memory
 halo and the kit's placement grid.
 

@@ -36,6 +36,8 @@ r13   release run, closed block         route          +19.2      0.0       +6.0
 r13   release run, after recovery       ECO            +9.6       0.0       +5.5      0          0         7,617
 r14   record run, closed block          route          +15.3      0.0       +5.6      0          0         7,649
 r14   record run, after recovery        ECO            +10.1      0.0       +5.4      0          0         7,649
+r15   release run, closed block         route          +15.3      0.0       +5.6      0          0         7,649
+r15   release run, after recovery       ECO            +10.1      0.0       +5.4      0          0         7,649
 ===== ================================= ============== ========== ========= ========= ========== ========= ============
 
 Records:
@@ -76,3 +78,7 @@ Records:
   of ``df1948a`` (the re-enable fix and shift constraints that hold the scan flip-flops' SE pins): SIGNOFF PASS on
   the closed block, every check but ``rebuilt`` passing on the recovered block, whose new views it then gave, and
   every own script passing on both databases.
+- ``r15_release.rst``: the release run of release 1.0.2, one ``make signoff RELEASE=1 THREADS=12`` from a clean
+  clone of ``50a87d2``: every database of r14 built again byte for byte, SIGNOFF PASS with ``--release`` on the
+  closed block and on its leakage recovery, ``rebuilt`` passing on the views of r14, every figure of
+  ``runs/signoff.csv`` measured again, and every own script passing on both databases.

@@ -4,22 +4,102 @@
 It takes module-local stubs from eight receive links, converts them to global coordinates through four transform
 tables, assigns each stub to one or two of three overlapping azimuth sectors, and sends every sector's stubs,
 sorted by bunch crossing, to two processing-board slots on six transmit links. It is built as an ASAP7 hard macro
-at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), one flat level with 51,467 standard cells (run r13), four
+at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), one flat level with 51,781 standard cells (run r15), four
 fakeram7_128x64 tables and six fakeregfile_128x64 reorder buffers. The chip carries four instances.
 
-<img src="runs/pictures/r12_units_small.png" width="240" alt="routed stub_router with its cells coloured by unit: link inputs and reorder ports at the west edge around the reorder buffers, output buffers and crossbar in the middle, the pipelines beside the tables on the east edge">
+<img src="runs/pictures/r14_units_small.png" width="240" alt="routed stub_router with its cells coloured by unit: link inputs and reorder ports at the west edge around the reorder buffers, output buffers and crossbar in the middle, the pipelines beside the tables on the east edge">
 
-The routed block of release 1.0.1 after leakage recovery, cells coloured by unit (`make picture` on run r12; the
-release run r13 wrote the same file byte for byte, since the Vt swaps keep every placement): link inputs (blue) and
-reorder ports (orange) along the west edge, where every link pin lies, around the two staggered columns of reorder
-buffers (B0 to B5), the output buffers and crossbar (purple) in the middle, frame control and configuration
-(vermillion), and pipeline 0 (green) and pipeline 1 (sky blue) beside the tables (T0 to T3) on the east edge.
-Clock-tree and delay cells are grey. The data flow runs east to the tables and folds back west to the transmit
-pins. The full picture with its legend is `runs/pictures/r12_units.png`.
+The routed block of release 1.0.2 after leakage recovery, cells coloured by unit (`make picture` on run r14):
+link inputs (blue) and reorder ports (orange) along the west edge, where every link pin lies, around the two
+staggered columns of reorder buffers (B0 to B5), the output buffers and crossbar (purple) in the middle, frame
+control and configuration (vermillion), and pipeline 0 (green) and pipeline 1 (sky blue) beside the tables (T0 to
+T3) on the east edge. Clock-tree and delay cells are grey. The data flow runs east to the tables and folds back west
+to the transmit pins. The full picture with its legend is `runs/pictures/r14_units.png`.
+
+## Release 1.0.2
+
+Release 1.0.2 is release 1.0.1 (commit `24fb29c`) with one RTL fix and shift constraints that time every
+flip-flop.
+
+- RTL: commit `13a75e0`. A link that reported, was disabled and enabled again before the window opened kept its
+  report, which counted again once it was enabled, and went to skip, so it never reported again. When the others
+  reported frame B after its report of B + 50, the window opened at B + 51 and 50 frames of every link were
+  dropped. Now a disabled link loses its report, and a link enabled before the window opens returns to sync
+  (review row W4). The run `disable` checks both cases, which fail on release 1.0.1's RTL.
+- Constraints: commit `df1948a`. `constraints/shift.sdc` held `scan_en` at 1 on the port. Every clock gate takes
+  `scan_en` as its test enable, and OpenSTA passes no clock edge through a gate whose test enable is held at 1, so
+  sign-off's shift mode left the 5,127 flip-flops behind clock gates untimed, and the paths from `scan_en` to the
+  gates and to `scan_out` were timed in no mode. The file now holds the scan flip-flops' SE pins at 1 and leaves
+  `scan_en` free with its budget, and sign-off, the flow, its checks and the views read it alike (review row C12).
+  `make test-check-flow` shows the flow check failing on the old reading.
+- Testbench: the run `burst` also sends stubs in the overlap of sectors 0 and 1 from one pipeline's links alone,
+  where both ports of the slot must write in every cycle. The eight draws of mutants give the figures of release
+  1.0.1 (`runs/mutant_draws.rst`).
+
+**Release 1.0.2 is signed off by run r15** (`runs/r15_release.rst`): one `make signoff RELEASE=1 THREADS=12` from
+a clean clone of commit `50a87d2`, with an empty build folder, 5,227 s. It built the closed block, its leakage
+recovery and the hand-off views, ran `signoff run ... --release` on both configurations and every own script on
+both databases. What ships is the recovered block, `eco/7_eco`. The views in `views/` and the rows of
+`runs/signoff.csv` come from the record run r14 (`runs/r14_record.rst`), one `make signoff RECORD=1 THREADS=12`
+from a clean clone of commit `df1948a`, whose flow differs from `50a87d2`'s only by a comment in the shift
+constraints.
+
+| configuration | verdict with `--release` |
+|---|---|
+| `signoff/stub_router.toml` (closed block, `6_final`) | SIGNOFF PASS, 29 passed, 5 not applicable (frozen, antenna, rebuilt, levels, faults) |
+| `signoff/stub_router_eco.toml` (leakage recovery, `eco/7_eco`) | SIGNOFF PASS, 31 passed, 3 not applicable (antenna, levels, faults) |
+
+On the recovered block `rebuilt` found the seven committed views equal to those that the run built (they are byte
+for byte the same), and `frozen` found ports, logic, clock tree, placement, pins and every layer as on the closed
+block. `record` found every figure of `runs/signoff.csv` equal to r14's. r15 rebuilt every database of r14 byte for
+byte. Every own script passed on both databases. No row stands in `signoff/pending`.
+
+The memories have only a typical timing view, so every figure that rests on them is an estimate.
+
+| target | specification | measured in r15 |
+|---|---|---|
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +10.1 ps at SS after recovery (+15.3 ps on the closed block) |
+| hold | met in both modes at every corner, 8 ps uncertainty | +5.4 ps at FF, +13.0 ps at TT, +20.2 ps at SS after recovery (closed block: +5.6, +7.7, +8.4 ps), the same in func and shift |
+| shift mode | 200 MHz, every port with 20% of the period outside | setup slack +2,047.9 ps at SS after recovery (`scan_en` to `scan_out[6]`), +2,190.4 ps on the closed block |
+| latency, pin to reorder buffer | at most 12 cycles | 11 (`latency_cycles`, bench `latency`) |
+| writes into one port | 1.0 per cycle | 1.0 (`port_write_rate`, bench `burst`) |
+| sustained workload | 0.2 stubs per link per cycle, no drops | 0.2 and 0 drops (`workload_link_rate`, `workload_drops`) |
+| outline | at most 19,500 um2 (goal), 1.5:1, long edge west, 52% starting utilization | 113.94 x 170.91 um die (19,473.5 um2), core 1.510:1, 51.9% at the floorplan |
+| electrical | Liberty's and the SDC's slew and capacitance limits | met; worst slew at SS 309.4 ps after recovery (312.8 ps on the closed block), limit 320 ps |
+| SLVT share | at most 32% | 0.8% of 51,781 cells |
+| RVT share after leakage recovery | at least 35% | 86.2%; standard-cell leakage at TT 65.5 to 23.1 uW |
+| static IR drop, DRC, LVS | 2% per rail, clean, clean | 1.24% (8.70 mV, `VDD`) at 90.59 mW, an estimate on the memories' stated power; DRC clean on the windows that signoff chooses; LVS clean |
+| placed cells | about 50,000 | 51,781 routed |
+
+Open or thin in release 1.0.2:
+
+- The block aims to keep 6 ps of hold for flat chip timing, where its hold may read worse than alone. Sign-off
+  reads +5.6 ps at FF on the closed block (`rx0_valid` to link 0's pin register) and +5.4 ps on the recovered
+  block, which ships, in both modes; the flow's own report of the closed block read +6.0 ps. Sign-off's own hold
+  limit of 0 ps is met at every corner in both modes.
+- The `rtl` check rests on 20,000 random cycles for two compare points (`config_word[30]`, `config_word[31]`), not
+  on a proof.
+- The DRC deck ran on 44 of the die's 216 windows in the release run, as signoff draws them; the further draws
+  that covered 179 windows of release 1.0.1 were not repeated on this layout.
+- The timing models carry no OCV derate, and every figure that rests on the memories is an estimate.
+- 23 survivors of the eight draws of mutants stay listed as weaknesses of the bench, each with a reason from
+  reading the RTL; none is proved (`runs/mutant_draws.rst`, review row W2).
+- The clock tree spreads over 35.5 ps at SS, between branches behind clock gates and free ones (48.9 ps in
+  release 1.0.1, 21.9 ps in release 1.0). The clock stage still balances the gates on the placement estimate
+  (review row C11), and no fix was made.
+
+Release 1.0.2 is commit `50a87d2`; the commits after it change only records and documents. To rebuild the
+hand-off, clone it beside the specification's limits, leave `build/` empty (or make it a link to an empty folder)
+and run `make signoff RELEASE=1 THREADS=12`, about 90 minutes on 12 threads of the machine that ran r15.
+Detailed routing has been run on 12 threads only for this content, so the release uses 12. The views are then in
+`build/flow/views` (LEF, pin file, SS/TT/FF timing models, func and shift constraints, netlist, SPEF and GDS), and
+`make views` alone rebuilds them from an existing flow folder. `doc/integration.rst` tells the chip team how to
+use them. No script or patch of an earlier ECO or metal change is left outside the flow: the leakage recovery is
+the only ECO, and `make signoff` runs it.
 
 ## Release 1.0.1
 
-Release 1.0.1 is release 1.0 (commit `66debe1`) with one RTL fix, one floorplan fix and a stronger testbench.
+Release 1.0.2 above replaces release 1.0.1 as the hand-off. Release 1.0.1 is release 1.0 (commit `66debe1`) with one RTL fix, one floorplan fix and a stronger testbench.
 
 - RTL: commit `79b0122` sets a port's round-robin pointer past the upper output of the winner's pipeline. The
   bench's run `full_bins`, with every link sending stubs for one port at full rate, found on the frozen RTL that
@@ -91,8 +171,8 @@ Open or thin in release 1.0.1:
   drop rose from 1.27% to 1.41% on `VSS`; its worst points are four BUFx12 clock buffers that the clock stage placed
   together beside port 1's reorder buffer (`runs/r13_release.rst`), and release 1.0's were not compared.
 
-Release 1.0.1 is commit `24fb29c`; the commits after it change only records and documents. To rebuild the
-hand-off, clone it beside the specification's limits, leave `build/` empty (or make it a link to an empty folder)
+Release 1.0.1 is commit `24fb29c`; the commits after it up to `c0e9e98` change only records and documents. To
+rebuild it, clone it beside the specification's limits, leave `build/` empty (or make it a link to an empty folder)
 and run `make signoff RELEASE=1 THREADS=14`, about 75 minutes on 14 threads of the machine that ran r13. Detailed
 routing has been run on 14 threads only for this content, so the release uses 14. The views are then in
 `build/flow/views` (LEF, pin file, SS/TT/FF timing models, func and shift constraints, netlist, SPEF and GDS), and
@@ -101,7 +181,7 @@ use them.
 
 ## Release 1.0
 
-Release 1.0.1 above replaces release 1.0 as the hand-off. **Release 1.0 was signed off by run r09**
+Releases 1.0.1 and 1.0.2 above replace release 1.0 as the hand-off. **Release 1.0 was signed off by run r09**
 (`runs/r09_release.rst`): one `make signoff RELEASE=1 THREADS=8` from a clean clone of commit `66debe1`, with an
 empty build folder, 12,525 s. It built the closed block, its leakage recovery and the hand-off views, ran `signoff
 run ... --release` on both configurations and every own script on both databases.
@@ -262,12 +342,13 @@ and 10 fF, `tx0_data[0]` reads 396 ps in the model and 417 ps in flat timing wit
 typical view of the memories, so their figures are estimates. In functional mode `scan_en` is held low, so it has
 no arc, and no model of shift mode is written.
 
-The views in `views/` were written by the build of the record run r12 from its recovered block and copied by
-`make views-commit`. The release run r13 wrote the same seven files byte for byte (`make views`, 192 s on 14
+The views in `views/` were written by the build of the record run r14 from its recovered block and copied by
+`make views-commit`. The release run r15 wrote the same seven files byte for byte (`make views`, 236 s on 12
 threads), and its `rebuilt` check passed on them. Each model gives 19,473.5 um2, the die area, as its area and has
 702 signal pins besides `VDD` and `VSS`; the pin file holds 702 ports, 682 of them link pins, and the LEF 704 pins.
 The LEF and the pin file are byte for byte those of release 1.0; the timing models and the constraints differ, as
-the netlist and the clock tree did.
+the netlist and the clock tree did. The shift constraints name the SE pin of every scan flip-flop in a case
+analysis and give `scan_en` its budget like every input.
 
 The paragraphs below were measured on earlier copies and are kept with the run they name. On a copy of the final
 database of run r02 (51,133 cells, die 114.48 x 171.72 um) and a leakage recovery of it to 88.0% RVT, which is not a
@@ -302,9 +383,9 @@ threshold of the routed Vt stage and 30 ps under Liberty's 320 ps (`flow/lib/eco
 left out. The flavours share footprints, so the routing stays as it is.
 `signoff/stub_router_eco.toml` judges the result with the block's limits and a `[frozen]` table that keeps ports,
 logic, clock tree, placement, pins and every layer of the closed database. `make signoff` runs the recovery and
-judges both databases. In the release run r13 RVT rose from 0.9% to 85.7%, TT leakage of the standard cells fell
-from 65.3 to 23.5 uW and that of the block from 1,354.4 to 1,312.4 uW, as the memories take 1,289.0 uW (release
-1.0, run r09: 0.7% to 86.0%, 65.4 to 23.2 uW).
+judges both databases. In the release run r15 RVT rose from 0.6% to 86.2%, TT leakage of the standard cells fell
+from 65.5 to 23.1 uW and that of the block from 1,354.7 to 1,312.0 uW, as the memories take 1,289.0 uW (release
+1.0.1, run r13: 0.9% to 85.7%, 65.3 to 23.5 uW; release 1.0, run r09: 0.7% to 86.0%, 65.4 to 23.2 uW).
 
 ## Own sign-off scripts
 
@@ -338,27 +419,28 @@ the same cell and give each flip-flop a 20 ps clock-to-output delay (`tests/cell
 a register behind a deeper branch of the clock tree takes its neighbour's new value. The macros use the project's
 models in `tb/models/`.
 
-### Results of run r13
+### Results of run r15
 
-`make signoff` ran every script on both databases of the release run r13 (`6_final` and `eco/7_eco`, and
-`1_synth.v`, `6_final.v` and `eco/7_eco.v` for the reset), and every script passed. Every chain shifts: chains 0,
-2, 4 and 6 hold 1,177 flip-flops and invert, chains 1, 3, 5 and 7 hold 1,178 and do not, 9,420 in all (release 1.0
-had eight chains of 1,178, none inverting; the crossbar fix took four flip-flops out). No control output is unknown
-from edge R + 2 to R + 501 with `rst_n` low at three edges. SLVT is 0.8% of 51,467 cells on both; RVT is 0.9% on
-the closed block and 85.7% after recovery. The core is 111.78 x 168.75 um (1.510:1), with 52.0% utilization at the
-floorplan and 57.0% at the end. With extracted parasitics, on the recovered block (the closed block reads within
-0.1 ps):
+`make signoff` ran every script on both databases of the release run r15 (`6_final` and `eco/7_eco`, and
+`1_synth.v`, `6_final.v` and `eco/7_eco.v` for the reset), and every script passed, with the figures of the record
+run r14. Every chain shifts: chains 0, 2, 4 and 6 hold 1,177 flip-flops and invert, chains 1, 3, 5 and 7 hold
+1,178 and do not, 9,420 in all (release 1.0 had eight chains of 1,178, none inverting; the crossbar fix of release
+1.0.1 took four flip-flops out). No control output is unknown from edge R + 2 to R + 501 with `rst_n` low at three
+edges. SLVT is 0.8% of 51,781 cells on both; RVT is 0.6% on the closed block and 86.2% after recovery. The core is
+111.78 x 168.75 um (1.510:1), with 51.9% utilization at the floorplan and 57.1% at the end. With extracted
+parasitics, on the recovered block (the closed block reads within 0.1 ps):
 
 | corner | insertion, all 9,420 flip-flops | skew | 683 port registers | furthest from the mean |
 |---|---|---|---|---|
-| SS | 183.8 to 232.7 ps | 48.9 ps | 208.1 to 215.4 ps | 7.4 ps |
-| TT | 131.1 to 167.2 ps | 36.1 ps | 149.9 to 155.2 ps | 6.0 ps |
-| FF | 101.7 to 130.7 ps | 29.0 ps | 117.7 to 121.7 ps | 5.2 ps |
+| SS | 200.0 to 235.5 ps | 35.5 ps | 213.7 to 217.7 ps | 2.8 ps |
+| TT | 142.6 to 168.8 ps | 26.2 ps | 154.0 to 156.9 ps | 1.5 ps |
+| FF | 110.6 to 131.4 ps | 20.8 ps | 120.7 to 123.1 ps | 1.7 ps |
 
-Release 1.0 (run r09) read 21.9, 16.0 and 13.5 ps of skew at SS, TT and FF, with the port registers within 5.2 ps
-of the mean. The wider spread of release 1.0.1 lies between gated and free branches of the tree, and
-`make clock-gates` traced it to the clock stage's balance on the placement estimate (`runs/r13_release.rst`, review
-row C11).
+Release 1.0.1 (run r13) read 48.9, 36.1 and 29.0 ps of skew at SS, TT and FF with the port registers within 7.4 ps
+of the mean, and release 1.0 (run r09) 21.9, 16.0 and 13.5 ps within 5.2 ps. The spread lies between gated and
+free branches of the tree, and `make clock-gates` traced it to the clock stage's balance on the placement estimate
+(`runs/r13_release.rst`, review row C11). On r14's closed block the report puts the gates at -16.0 to +19.5 ps of
+the free flip-flops' mean at SS, against -28.1 to +20.7 ps in r13 (`runs/r14_record.rst`).
 
 The four-state reset check failed on run r02 (`tx0_last` to `tx5_last` X at edge R + 2), which asked for the reset
 of `txN_last` in commit `6c31193`.
