@@ -104,3 +104,39 @@ every chain shifts (chains 0, 2, 4 and 6 hold 1,177 flip-flops and invert, chain
 not), no control output is unknown from edge R + 2 to R + 501 in ``1_synth.v``, ``6_final.v`` and ``eco/7_eco.v``,
 86.2% RVT after recovery, 51.9% utilization at the floorplan, and at SS a clock skew of 35.5 ps with the 683 port
 registers within 2.9 ps of the mean (2.8 ps after recovery).
+
+DRC beyond the release run's windows
+====================================
+
+The drc check runs the deck on 44 of the die's 216 windows, which it draws. Beside and after this run,
+``signoff run signoff/stub_router_eco.toml -D flow=build/flow --only drc --seed N -j 2`` was run on r14's recovered
+block for seeds 1 to 8 and 13 to 18, each with its own ``--out``. Its stream has the geometry of r15's (KLayout's
+``LayoutDiff`` finds them equal), so these draws judge the layout that ships. Every one passed (0 markers judged,
+16,520 to 17,879 markers in the rules that stock blocks break too, 759 to 956 s each). Each run is SIGNOFF
+PARTIAL, since ``--only`` leaves the other checks out. Seeds 9 to 12 were not run.
+
+With the release draw they cover 172 of the 216 windows (``scripts/drc_windows.py``; # marks a covered window, .
+one that no draw covered, M a memory over a quarter of it or more)::
+
+    covered 172 of 216 windows
+     17 # .M.M. # # # # # # .M.M
+     16 # #M#M# # # # # # . .M.M
+     15 # #M#M# # # # # # # .M.M
+     14 # #M.M# #M# # # # # # .
+     13 # # # # .M# # # # # . .
+     12 # #M.M# #M# # # # # # .
+     11 # #M#M# #M# # # # # .M.M
+     10 # #M.M# # # # # # # .M.M
+      9 # #M#M# #M# # # # # .M.M
+      8 # # # # .M# # # # # # .
+      7 # # # # .M# # # # # # .
+      6 # .M.M# #M# # # # # #M#M
+      5 # #M#M# # # # # # # #M.M
+      4 # .M.M# #M# # # # # .M.M
+      3 # # # # .M# # # # # # .
+      2 # # # # .M# # # # # #M.M
+      1 # # # # #M# # # # . .M.M
+      0 # # # # # # # # # # .M.M
+    not covered: 44; over a memory: 34; at the die's edge: 7; other: [(9, 1), (9, 16), (10, 13)]
+
+The 44 windows left were not judged: 34 lie over memories, seven at the die's edge, and three in the core.

@@ -79,8 +79,9 @@ Open or thin in release 1.0.2:
   limit of 0 ps is met at every corner in both modes.
 - The `rtl` check rests on 20,000 random cycles for two compare points (`config_word[30]`, `config_word[31]`), not
   on a proof.
-- The DRC deck ran on 44 of the die's 216 windows in the release run, as signoff draws them; the further draws
-  that covered 179 windows of release 1.0.1 were not repeated on this layout.
+- The DRC deck ran on 44 of the die's 216 windows in the release run, as signoff draws them. 14 more draws
+  (`--only drc --seed 1` to `8` and `13` to `18`) on the same layout passed and bring it to 172 windows; the other
+  44, 34 over memories, seven at the die's edge and three in the core, were not judged (`runs/r15_release.rst`).
 - The timing models carry no OCV derate, and every figure that rests on the memories is an estimate.
 - 23 survivors of the eight draws of mutants stay listed as weaknesses of the bench, each with a reason from
   reading the RTL; none is proved (`runs/mutant_draws.rst`, review row W2).
@@ -258,8 +259,9 @@ off), Yosys with read_slang, OpenROAD, Verilator, KLayout and the ASAP7 platform
 
 The test command is `.ci/run`, which installs the Debian packages it uses and runs `make ci`: the bench, coverage
 and mutants on the RTL, a second draw of mutants (`--seed 1`) beside them, the flow through global placement with
-its checks, and `signoff --early` on the placed database. On commit `8b4facd` it took 390 s with eight threads,
-from a clean clone with an empty `HOME`, on the machine that ran r13.
+its checks, and `signoff --early` on the placed database. On commit `caea1b2` it took 479 s with eight threads,
+from a clean clone with an empty `HOME`, on the machine that ran r15, with draws of sign-off's drc check
+running beside it.
 
 | command | what it does |
 |---|---|
