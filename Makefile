@@ -58,6 +58,7 @@ FINAL_INPUTS := flow/lib/load.tcl flow/lib/final.tcl flow/lib/report.tcl constra
 
 help:
 	@echo "make synth | floorplan | place | clock | grt | route | gds | views | views-commit | test-views | picture | ci-flow | check-flow | check-targets | test-check-flow | test-check-targets | early | clean-flow"
+	@echo "make ci | ci-signoff | bench-faults | test-bench-faults"
 	@echo "make signoff | eco | signoff-eco | own-checks | own-checks-all | scan-shift | reset-x | vt-shares | utilization | clock-skew | clock-gates | test-own-checks"
 	@echo "variables: PIPELINES=2..4 (overrides the rtl), THREADS=$(THREADS), FLOW_DIR=$(FLOW_DIR), RECORD=1 or RELEASE=1 (signoff), VT_ECO=1 (vt-shares)"
 
@@ -223,22 +224,35 @@ clean-flow:
 model:
 	$(MAKE) -f model/murphi/Makefile model
 
-# continuous integration: bench, coverage and mutants on the RTL, the flow through global placement with its checks,
-# and signoff's early judgement of the placed database. A second draw of mutants (seed 1) runs beside the rest,
-# because the default draw alone once hid a weak bench.
-.PHONY: ci ci-signoff
+# continuous integration: bench, coverage and mutants on the RTL, the bench on the listed one-line RTL faults, the
+# flow through global placement with its checks, and signoff's early judgement of the placed database. A second
+# draw of mutants (seed 1) runs beside the rest, because the default draw alone once hid a weak bench.
+.PHONY: ci ci-signoff bench-faults test-bench-faults
 ci:
 	@mkdir -p build/signoff
 	@status=0; \
 	signoff run signoff/stub_router.toml --only mutants --seed 1 -j 4 --out build/signoff/ci_seed1 \
 	  >build/signoff/ci_seed1.log 2>&1 & draw=$$!; \
-	$(MAKE) --no-print-directory ci-signoff ci-flow early || status=1; \
+	$(MAKE) --no-print-directory ci-signoff bench-faults test-bench-faults ci-flow early || status=1; \
 	wait $$draw || status=1; \
 	cat build/signoff/ci_seed1.log; \
 	exit $$status
 
 ci-signoff:
 	signoff run signoff/stub_router.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# each one-line RTL fault of tests/bench/rtl_faults.txt must fail the bench run that the list names for it, which
+# must pass on the RTL as it is; and the script must fail on a fault that changes nothing
+bench-faults:
+	tests/bench/rtl_faults.sh build/bench_faults $(THREADS)
+
+test-bench-faults:
+	@if tests/bench/rtl_faults.sh build/bench_faults_null $(THREADS) tests/bench/rtl_faults_null.txt \
+	  >build/bench_faults_null.log 2>&1; then \
+	  cat build/bench_faults_null.log; echo "rtl_faults passed a fault that changes nothing"; exit 1; \
+	fi
+	@grep "FAIL" build/bench_faults_null.log
+	@echo "rtl_faults failed on the fault that changes nothing, as it must"
 
 # the project's own sign-off scripts, on the newest database of the flow
 CHECK_DIR ?= build/checks$(if $(PIPELINES),/pipelines_$(PIPELINES))

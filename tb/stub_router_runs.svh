@@ -627,6 +627,40 @@
     wait_frame_done(first + 21, 8000);
     wait_queues_empty(1000);
     check_counters_plain();
+
+    // a minimum reset while a register read's reply waits for port 0 to end a readout: tx0_ready is low and tx0
+    // holds a stub of frame first + 22, so the port is inside the readout and has not taken the reply. Reset
+    // clears the valid bits, so no word of that reply may reach tx0 after the reset; the first word there is the
+    // reply to the next request.
+    settle();
+    ready_mode[0] = READY_LOW;
+    push_light_frame(first + 22, 8, 3, 8'hFF, FATE_MUST);
+    begin
+      int start;
+      start = edge_count;
+      while (!(out_tx_valid[0] === 1'b1 && out_tx_data[0][63:62] == 2'(WORD_STUB)) && edge_count - start < 2000)
+        step();
+      if (!(out_tx_valid[0] === 1'b1 && out_tx_data[0][63:62] == 2'(WORD_STUB)))
+        fail($sformatf("bench: port 0 did not offer a stub of frame %0d", first + 22));
+    end
+    wait_queues_empty(1000);
+    ticket = config_read(REG_TIMEOUT, CHECK_MODEL, 0, 0);
+    tag_last(0, 202);
+    wait_tag(202, 200);
+    // 40 edges are more than the 16 cycles in which a register read is served from the start of its packet
+    wait_edges(40);
+    if (!(out_tx_valid[0] === 1'b1 && out_tx_data[0][63:62] == 2'(WORD_STUB)))
+      fail("bench: tx0 no longer holds a stub of the readout when the reset begins");
+    note($sformatf("minimum reset with the reply to the read taken at edge %0d waiting behind a readout on tx0",
+                   tag_edge[202]));
+    reset_pattern.push_back(0);
+    reset_pattern.push_back(1);
+    wait_reset_done();
+    ready_mode[0] = READY_HIGH;
+    // any reply word here is unexpected: the scoreboard emptied its replies at the reset
+    wait_edges(200);
+    ticket = config_read(REG_TIMEOUT, CHECK_MODEL, 0, 0);
+    wait_ticket(ticket, 200);
   endtask
 
   // silent link: rx3 pauses before its frame-0 marker for eight frames, rx5 skips a marker,
