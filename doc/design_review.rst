@@ -9,7 +9,8 @@ weakness (W1), which a later bench run showed to be the input limit of the burst
 other than sign-off's default one later showed a second weakness of the bench (W2), and one run of the stronger
 bench found a fault of the crossbar's round robin (W3), which was fixed in the RTL. A case worked against the
 resynchronization later found that a link disabled and enabled again before the window opened kept its old report
-(W4), which was also fixed in the RTL. Every other finding was fixed in the plan or the specification before or
+(W4), which was also fixed in the RTL. A one-line fault that drops a reset in config_decoder, which passed every
+run, showed that no run reset the block while a reply waited for tx0 (W5). Every other finding was fixed in the plan or the specification before or
 while the RTL was written. The last column names the testbench run (``+test=NAME``) or the implementation run that
 covers it.
 
@@ -95,6 +96,11 @@ W4        A link that reported B + 50 and was disabled and enabled again serious
           + 51, and frames B + 1 to B + 50 of every link were dropped
           below it. With the link silent instead, the window opened at
           once.
+W5        A one-line fault that drops the reset of ``reply_valid`` in    serious  Not a fault of the design. ``reset_min`` resets the block for  ``reset_min``, with the fault in
+          config_decoder passed every run. No run reset the block while           one edge while a register read's reply waits behind a readout  CI (``make bench-faults``)
+          a reply waited for tx0, so a reply that outlived a reset and            with ``tx0_ready`` low; no word may reach tx0 after the reset
+          reached tx0 after it went unseen.                                       before the reply to the next request. With the fault the run
+                                                                                  sees two unexpected reply words. No RTL change.
 ========= ============================================================== ======== ============================================================== ==================================
 
 

@@ -221,6 +221,7 @@ minimum reset is ``rst_n`` low at one rising edge of ``clk``. The exact cycles a
 edge                ports
 =================== ==========================================================================================
 up to R + 1         receive words transferred are discarded by the reset
+by R + 1            a reply word not yet transferred on tx0 is discarded, and its request goes unanswered
 after R + 1         every ``rxN_ready``, ``txN_valid`` and ``txN_last`` is low
 after R + 2         ``err`` is low. The units stay in reset through edge X + 1
 X + 2               ``rxN_ready`` rises at the earliest

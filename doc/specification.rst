@@ -377,6 +377,8 @@ With ``rst_n`` first sampled low at edge R and first sampled high again at edge 
   cycle ahead of the units;
 - the units are held in reset at every edge from R + 2 to X + 1;
 - an item transferred on rx up to edge R + 1 is discarded by the reset;
+- a reply word not transferred on tx0 by edge R + 1 is discarded, so a request taken before the reset may go
+  unanswered;
 - ``rxN_ready`` rises at edge X + 2 at the earliest, so the first transfer after reset is at edge X + 3;
 - ``txN_valid`` stays low until the first word after reset.
 

@@ -190,3 +190,47 @@ seed 53         28 of 30 (1 proved equivalent)               20 of 20 (1 proved 
 
 The figures equal those of ``f5b9e23``, and the 23 survivors are the mutants listed above. The default draw's
 survivor, the same mutant, is numbered 25 in this draw in place of 24.
+
+A lost reset outside the draws
+==============================
+
+A one-line fault that none of the draws holds passed every run of the bench on commit ``7ff8e2c``: the reset
+branch of ``reply_valid`` in ``config_decoder`` (``rtl/config_decoder.sv`` line 463) left empty, so that a reply
+that waits for tx0 at a reset survives it. No run reset the block while a reply waited (review row W5). Commit
+``af0b687`` adds the case to ``reset_min``: ``tx0_ready`` is held low while port 0 offers a stub of a readout, a
+register read is sent and served, and a one-edge reset follows. No word may reach tx0 after the reset before the
+reply to the next request. On the fault the run ends with::
+
+    ERROR at edge 2119: port 0: unexpected reply 9002000000000400
+    ERROR at edge 2121: port 0: unexpected reply 9002010000000400
+    BENCH FAIL 2 errors
+
+The reply word of the read before the reset (register 0x02, the frame timeout, at its reset value 1,024) reaches
+tx0 twice, as word 0 and as word 1, because ``reply_last`` is reset and ``reply_valid`` is not. The other eleven
+runs pass on the fault (``signoff run signoff/stub_router.toml --only design,bench`` on a copy of the RTL and
+bench of ``af0b687`` with the fault, by hand). ``make bench-faults`` repeats the check in CI: it builds the bench
+with Verilator on the RTL as it is and on a copy with the fault, and requires ``reset_min`` to pass on the first and
+fail on the second. On the bench of ``7ff8e2c`` the same script finds ``reset_min`` passing on the fault.
+
+Every draw was run again on ``af0b687``, each one ``signoff run signoff/stub_router.toml --only
+bench,coverage,mutants -j 4`` with its own ``--out``, from a clean clone, three at a time:
+
+=============== ============================================ ====================================== =======
+draw            all (bar 85%)                                control (bar 70%)                      verdict
+=============== ============================================ ====================================== =======
+default         29 of 30 (1 proved equivalent)               20 of 20 (1 proved equivalent)         pass
+seed 1          28 of 30 (2 proved equivalent, 1 set aside)  20 of 20 (2 proved equivalent)         pass
+seed 2          28 of 30 (3 proved equivalent)               17 of 20 (1 proved equivalent)         pass
+seed 3          29 of 30                                     20 of 20                               pass
+seed 7          27 of 30 (2 proved equivalent, 1 set aside)  19 of 20                               pass
+seed 19         29 of 30 (3 proved equivalent)               20 of 20 (1 proved equivalent)         pass
+seed 31         27 of 30 (4 proved equivalent)               17 of 20                               pass
+seed 53         28 of 30 (1 proved equivalent)               20 of 20 (1 proved equivalent)         pass
+=============== ============================================ ====================================== =======
+
+Bench and coverage passed in every draw. Every figure equals that of ``f3f0727`` except seed 7, where mutant 15
+(a link behind the window offers its candidate during a catch-up, rx5), with the same text, was proved
+equivalent: its proof log ends with "Networks are equivalent" after 6 s. In every earlier draw it counted as a
+survivor. The logs of those proofs were not kept, so why they did not decide is not known; the bench does not
+enter a proof. The other 22 survivors are the mutants listed above, with the same numbers, and the new case caught
+none of them.

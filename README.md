@@ -88,8 +88,13 @@ Open or thin in release 1.0.2:
 - The clock tree spreads over 35.5 ps at SS, between branches behind clock gates and free ones (48.9 ps in
   release 1.0.1, 21.9 ps in release 1.0). The clock stage still balances the gates on the placement estimate
   (review row C11), and no fix was made.
+- The bench of release 1.0.2 passes every run on a one-line fault that drops the reset of `reply_valid` in
+  config_decoder, which lets a reply that waits for tx0 at a reset reach tx0 after it. The bench after the
+  release fails `reset_min` on that fault (review row W5); the RTL of the release resets `reply_valid`.
 
-Release 1.0.2 is commit `50a87d2`; the commits after it change only records and documents. To rebuild the
+Release 1.0.2 is commit `50a87d2`. The commits after it change records and documents, and the bench: the run
+`reset_min` and the fault list of `make bench-faults` (review row W5). RTL, constraints and flow are those of
+`50a87d2`. To rebuild the
 hand-off, clone it beside the specification's limits, leave `build/` empty (or make it a link to an empty folder)
 and run `make signoff RELEASE=1 THREADS=12`, about 90 minutes on 12 threads of the machine that ran r15.
 Detailed routing has been run on 12 threads only for this content, so the release uses 12. The views are then in
@@ -258,14 +263,17 @@ off), Yosys with read_slang, OpenROAD, Verilator, KLayout and the ASAP7 platform
 `$FLOW_HOME`. The protocol models need `rumur` (Debian package).
 
 The test command is `.ci/run`, which installs the Debian packages it uses and runs `make ci`: the bench, coverage
-and mutants on the RTL, a second draw of mutants (`--seed 1`) beside them, the flow through global placement with
-its checks, and `signoff --early` on the placed database. On commit `caea1b2` it took 479 s with eight threads,
+and mutants on the RTL, a second draw of mutants (`--seed 1`) beside them, the bench on the listed one-line RTL
+faults and that script's planted fault, the flow through global placement with its checks, and `signoff --early`
+on the placed database. On commit `caea1b2` it took 479 s with eight threads,
 from a clean clone with an empty `HOME`, on the machine that ran r15, with draws of sign-off's drc check
 running beside it.
 
 | command | what it does |
 |---|---|
 | `make ci` | what CI runs |
+| `make bench-faults` | the bench on each one-line RTL fault of `tests/bench/rtl_faults.txt`: the run that the list names must pass on the RTL as it is and fail on a copy with the fault (Verilator, in `build/bench_faults`) |
+| `make test-bench-faults` | the same script on a fault that changes nothing, where it must fail |
 | `make synth`, `make floorplan`, `make place`, `make clock`, `make grt`, `make route`, `make gds` | the flow up to a stage, in `build/flow` |
 | `make check-flow`, `make check-targets` | unconstrained endpoints, unclocked registers and unmatched constraints in both modes, each SDC read as sign-off reads it; illegal macros, unconnected supplies; floorplan and scan targets |
 | `make test-check-flow`, `make test-check-targets` | each check on a planted fault, where it must fail: an output delay on a port that does not exist, shift constraints that hold `scan_en` itself at 1 (which stops the clock at every clock gate), a moved link pin |
@@ -293,7 +301,7 @@ specification fixes them. It has twelve runs, named by `+test=NAME`.
 | `latency` | one stub in an otherwise empty frame; pin to reorder buffer in cycles |
 | `backpressure` | random, toggling and bursty `txN_ready`, `tx0_ready` held low in a readout and behind replies |
 | `reset` | skewed links cut by a reset inside a packet, then a reset after which rx7 stays silent |
-| `reset_min` | one-edge resets at power-up, in mid-traffic and twice in a row |
+| `reset_min` | one-edge resets at power-up, in mid-traffic and twice in a row; then one while a register read's reply waits behind a readout with `tx0_ready` low, after which no word of that reply may reach tx0 |
 | `silent_link` | a link silent for eight frames, a skipped and a repeated marker, a skip of exactly eight frames |
 | `disable` | a silent link disabled and `err` cleared, a busy link disabled in a burst and enabled again, a link disabled before the window opens, and a link that reported, was disabled and enabled again before the window opened, which must report again |
 | `config` | registers, boundaries at their extremes, packet and protocol errors and writes during traffic; then table reads from all four tables alternating between the pipelines and during traffic, rx0 stubs of all 64 modules between packets, every opcode, the frame timeout with each single bit, read-only and unknown addresses, stubs in no sector, and every counter read back in a crossed order |
@@ -301,6 +309,12 @@ specification fixes them. It has twelve runs, named by `+test=NAME`.
 | `link_states` | every link state and transition on every link: the window opened by timeout at frames 0x7FF, 0xFFF and 0x0FF with links that jump, catch up or never report, marker jumps of 1 to 257 frames, frame timeouts of 33 and 2,049 cycles, disable and enable from sync, run and skip, a stale marker and a stub of the wrong frame on each link alone, markers racing the expiry of the timer, and reports racing the opening of the window |
 
 All twelve runs take 2.3 s together in Verilator (`signoff --only bench` on commit `f5b9e23`).
+
+`tests/bench/rtl_faults.txt` lists one-line RTL faults that passed every run of an earlier bench, each with the run
+that now fails on it. `make bench-faults` builds the bench with Verilator on the RTL as it is and on a copy with each
+fault, and requires that run to pass on the first and fail on the second; CI runs it. The list holds one fault, the
+lost reset of `reply_valid` in config_decoder, on which `reset_min` sees two reply words reach tx0 after the reset
+(review row W5).
 
 ### Hand-off views
 
