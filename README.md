@@ -265,9 +265,8 @@ off), Yosys with read_slang, OpenROAD, Verilator, KLayout and the ASAP7 platform
 The test command is `.ci/run`, which installs the Debian packages it uses and runs `make ci`: the bench, coverage
 and mutants on the RTL, a second draw of mutants (`--seed 1`) beside them, the bench on the listed one-line RTL
 faults and that script's planted fault, the flow through global placement with its checks, and `signoff --early`
-on the placed database. On commit `caea1b2` it took 479 s with eight threads,
-from a clean clone with an empty `HOME`, on the machine that ran r15, with draws of sign-off's drc check
-running beside it.
+on the placed database. On commit `f02280e` it took 441 s with eight threads,
+from a clean clone with an empty `HOME`, with nothing else running on the machine.
 
 | command | what it does |
 |---|---|
