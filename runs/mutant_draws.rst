@@ -212,6 +212,12 @@ bench of ``af0b687`` with the fault, by hand). ``make bench-faults`` repeats the
 with Verilator on the RTL as it is and on a copy with the fault, and requires ``reset_min`` to pass on the first and
 fail on the second. On the bench of ``7ff8e2c`` the same script finds ``reset_min`` passing on the fault.
 
+The new case also holds on the netlists. ``make eco THREADS=12`` from a clean clone of ``f02280e`` (RTL,
+constraints and flow those of release 1.0.2) built the closed block and its leakage recovery in 61 minutes, and
+sign-off's ``gatesim`` (``--only gatesim``, each configuration with its own ``--out``) passed 24 of 24 items on
+both: all twelve runs on the synthesized netlist and on the final netlist (``6_final``, and ``eco/7_eco`` for the
+recovered block), each from three random starts and from all ones.
+
 Every draw was run again on ``af0b687``, each one ``signoff run signoff/stub_router.toml --only
 bench,coverage,mutants -j 4`` with its own ``--out``, from a clean clone, three at a time:
 
